@@ -1,0 +1,312 @@
+Scarban-BIST plan
+=================
+
+Scarban-BIST tests the four planes of the die's NAND array together and assigns redundant columns to the
+columns that keep failing. A microcoded sequencer issues program, read and erase commands to the array
+controller. Four plane lanes stream one page each in 1,024 cycles, generate the program data, compare the
+read-back data, count failing pages per column and allocate spare columns into a repair map that firmware
+reads over APB for fuse programming. The block is implemented flat on ASAP7 at 800 MHz with nine SRAM
+macros.
+
+This document is the specification of the structure, the budgets, the floorplan and the clocking. What is
+visible at the ports and in the registers, including the microcode encoding and the instruction timing, is
+specified in *Scarban-BIST interface*.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - function
+   * - ``u_seq``
+     - ``bist_sequencer``
+     - fetches microcode, steps block, wordline and plane mask, runs the command port, starts pages and
+       branches on page results
+   * - ``u_ucode``
+     - ``ucode_ram``
+     - 256x32 microcode store (``fakeram7_256x32``)
+   * - ``u_apb``
+     - ``apb_bridge``
+     - APB4 completer in ``apb_clk``, CTRL and STATUS, the APB half of the four-phase handshake
+   * - ``u_regs``
+     - ``core_regs``
+     - core half of the handshake, register decode, microcode and map access
+   * - ``u_lane0`` to ``u_lane3``
+     - ``plane_lane``
+     - one lane per plane, containing the five units below and its two SRAMs
+   * - ``u_laneN.u_pattern``
+     - ``pattern_gen``
+     - 128-bit program data, and the same data again as expected data on read-back
+   * - ``u_laneN.u_compare``
+     - ``compare``
+     - fail vector, four column flags per beat, and the page's 18-bit failing-bit count
+   * - ``u_laneN.u_count_stage``
+     - ``count_stage``
+     - read-modify-write of the count SRAM (``fakeram_256x64``), a 4-bit entry per column
+   * - ``u_laneN.u_alloc``
+     - ``repair_alloc``
+     - domain pools, allocation, map queue and the repair map (``fakeram7_64x28``)
+   * - ``u_core_clk_mux``, ``u_apb_clk_mux``
+     - ``clock_mux``
+     - functional or scan clock for each tree
+   * - ``u_core_rst_sync``, ``u_apb_rst_sync``
+     - ``reset_sync``
+     - two-stage reset synchronizers
+
+Every SRAM, clock gate, clock mux and synchronizer sits behind a wrapper module. Synthesis keeps each
+``plane_lane`` as its own hierarchy, so that equal registers in different lanes are never merged. The layout
+is flat.
+
+Page data and counting
+----------------------
+
+A page is 16 KiB per plane, spare included, so 131,072 bits in 1,024 beats of 128 bits. A column is four
+bytes, so a page has 4,096 columns and beat b carries columns 4b to 4b+3. Count SRAM word w holds columns
+16w to 16w+15 as 4-bit entries {repaired, count[2:0]}, so a beat uses a quarter of one word and each word
+serves four consecutive beats.
+
+A page with every bit failing has 2^17 failing bits, so the failing-bit count and the sequencer's limit
+compare are 18 bits wide. A 17-bit count would wrap to 0 on a dead plane and pass it.
+
+Repair domains are contiguous column ranges. With ``REPAIR_DOMAINS`` = D, domain d holds 4096/D columns
+and owns S = 64/D spares. A beat's four columns lie in one domain, so the allocator touches one pool per
+cycle.
+
+Lane pipeline
+-------------
+
+Edges are counted from edge s, which samples a read beat into the lane's input register next to its pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+     - work
+   * - s
+     - capture
+     - read beat into the input register
+   * - s+1
+     - compare
+     - 128-bit fail vector and four column flags; the popcount continues on its own pipeline
+   * - s+2
+     - allocate
+     - increment, threshold, repaired check, pool grant, up to four map entries queued, nibbles updated
+       in the count word register
+   * - s+3 on
+     - map write
+     - queue head written to the map SRAM, one entry per edge
+
+The popcount registers four 6-bit word counts at s+2, their sum at s+3 and adds it to the page count at
+s+4.
+
+The allocate stage is the long path. It starts at the registered count word and ends at the pool counts,
+the queue entries and the count word, directly behind a count-SRAM read. It is kept to one cycle because
+its result feeds the next beat's allocate in the same domain.
+
+*Count SRAM schedule.* The count SRAM is read once and written once every four beats, so one port is
+enough. Word w+1 is read at least two cycles before beat 4w+4 reaches allocate. On the edge that
+allocates beat 4w+3, the updated word w goes into a 64-bit write-back register while the count word
+register takes word w+1, and the SRAM write of word w comes from the write-back register on a later
+edge. Without the write-back register, the updates of every fourth beat would be lost.
+
+*Map queue.* Each grant queues one entry, and the queue writes its head on every edge while it is not
+empty. A beat queues at most four entries. Pools never refill before a clear, so a window of fewer than
+4096/(4D) beats, which touches at most two domains, queues at most 2S entries. The queue is 2S deep.
+
+Result latency
+--------------
+
+The microcode branches on each page's repair result, so a page's last beat at the port must reach its
+last map write within 9 core cycles. In the worst case the last domain grants all S of its spares in the
+last S/4 beats. An entry queued at edge e is written at edge e+1 at the earliest, and four entries are
+queued per beat, so for a last beat sampled at edge s the first of those grants is queued at edge
+s+3-S/4 and the last write falls at edge s+3+3S/4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - D
+     - S
+     - last map write
+   * - 4
+     - 16
+     - s+15, over the bound
+   * - 8
+     - 8
+     - s+9, on the bound
+   * - 16
+     - 4
+     - s+6
+
+Four domains cannot meet the latency with one map write port, so ``REPAIR_DOMAINS`` takes 8 or 16 only,
+and no stage may be added between capture and the map write. If placement needs one, the compare moves
+into the capture cycle. The 680 ps input budget then leaves about 430 ps after setup, early derate,
+port-register skew and the input buffer, enough for an XOR and a 32-input OR.
+
+A page's result is final on the edge after the latest of three events in every lane: the last beat's
+allocate (s+2), the popcount's final add (s+4) and the last map write. The sequencer's wait ends there, so
+a page with no grant, or with an unrepairable column in its last beat, still branches on complete results.
+
+Sequencer and APB
+-----------------
+
+The sequencer runs one 32-bit instruction per cycle straight from the microcode SRAM's output. The SRAM
+address is the next PC, so a taken branch costs no cycle, and a stalled instruction re-reads its own
+address to keep the output. An APB read of the microcode during a stall would replace that output, so
+every microcode access while the sequencer runs ends with PSLVERR.
+
+The APB bridge holds CTRL and STATUS and reaches everything else through a four-phase request and
+acknowledge. Address and data are held while the request is high, and the core's read data while its
+acknowledge is high, so only the request, the acknowledge and four status levels cross by synchronizer.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - size (um)
+     - writer
+     - reader
+   * - ``u_ucode.u_macro``
+     - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - APB
+     - sequencer, APB
+   * - ``u_laneN.u_count.u_macro``
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - count stage
+     - count stage
+   * - ``u_laneN.u_map.u_macro``
+     - ``fakeram7_64x28``
+     - 14.63 x 6.0
+     - allocator, clear
+     - APB
+
+All nine have one read-write port with every pin on their west edge, on M4, and only a typical timing
+view, so timing derates them by 10%. The kit ships no model for ``fakeram7_64x28``, and its other models
+OR a write into the old data, so the project has its own models (in ``rtl/sram``), in which a write
+replaces the word and the read data is the old word. The SRAMs have no reset, so microcode clears them.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - mode
+     - source
+     - uncertainty setup, hold
+   * - ``core_clk``
+     - 1.25 ns
+     - func
+     - die clock generator
+     - 40 ps, 10 ps
+   * - ``apb_clk``
+     - 10 ns
+     - func
+     - die controller's bus, asynchronous to ``core_clk``
+     - 300 ps, 10 ps
+   * - ``scan_clk``
+     - 10 ns
+     - shift
+     - tester
+     - 300 ps, 10 ps
+
+In ``func`` the clock muxes select the functional clocks and the two domains are asynchronous. Crossings
+and asynchronous inputs are bounded by one core clock period (1.25 ns) with ``set_max_delay
+-ignore_clock_latency``. In ``shift``, ``scan_mode`` steers both trees to ``scan_clk``, ``scan_en`` is high
+and every clock gate passes. Functional paths are timed in func only, and shift paths in shift only.
+
+*Reset length.* ``core_rst_n`` and ``apb_presetn`` are synchronized by two flip-flops in their own
+domain to a synchronous reset, because ASAP7's scan flip-flops have no asynchronous reset. A core reset
+acts from the third core edge (3.75 ns). The APB side must also see it, because a waiting core-side access
+has to end with PSLVERR and the handshake has to return low. The core's reset level crosses by a two-stage
+synchronizer into the APB domain, which takes up to three apb_clk edges, and the bridge acts on the
+fourth. An APB reset likewise needs three apb_clk edges to act and must hold the request low long enough
+for the core to see it (three core edges). The minimum is therefore four apb_clk periods (40 ns) with both
+clocks running, for either reset. The outcome of each reset is specified in *Scarban-BIST interface*,
+section *Reset, clocks and modes*.
+
+Scan and clock gating
+---------------------
+
+All flip-flops are scan flip-flops (ASAP7 ``SDFH``, whose chains invert) in 16 chains of equal length
+within one flip-flop, ``scan_in[15:0]`` to ``scan_out[15:0]``. A chain never mixes the core and APB trees
+without a lockup latch, and never ends on a synchronizer's first stage. Chains are stitched by location
+after global placement. Capture uses the functional clocks under the die's clock control, as the interface
+specification states.
+
+Clock gates are ASAP7 ``ICG`` cells behind the ``clock_gate`` wrapper, with their test enable on
+``scan_en``. The wrapper ORs its domain's synchronized reset into the enable, so that every gated register
+sees every reset edge. Each lane gates its datapath registers when it is not streaming, and stays open from
+page start to the result edge and during every clear. The sequencer, the bridge and the core registers
+gate their load-enabled registers.
+
+Floorplan
+---------
+
+The plan's estimate was about 6,900 um2 of standard cells (8,000 scan flip-flops at 0.36 um2, the rest at
+about 0.1 um2) and 3,511 um2 of SRAM. At 56% utilization, cells and macros over the core, that needs about
+18,600 um2, a core near 167 x 111 um with the long side south. The trial outline is computed by the
+floorplan script from the synthesized area and the same utilization, and the outline is fixed at RTL
+freeze from the measured area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+   * - south band, about 35 um
+     - each lane's input, compare and program-data registers in plane order, about 42 um of width a lane,
+       no macro
+   * - middle band
+     - each lane's count SRAM in its own slice, with its map SRAM abutting it, pins facing that lane's count
+       and allocate logic
+   * - north band
+     - the microcode SRAM flush with the north edge between lanes 1 and 2, the sequencer and the bridge
+   * - east side
+     - command-port registers
+
+Macros abut each other, lie flush with a core edge, or keep at least 15 um from edges and other macros, so
+that every row keeps its taps, with room for about five hold buffers on each SRAM input. A count SRAM and
+a map SRAM side by side would need 46 um of a 42 um slice, and stacked with 15 um between them they would
+need most of the core's height, so each map SRAM abuts its count SRAM.
+
+The 1,032 page-buffer pins are on the south edge in plane order, plane 0 west, and use about one M5 track
+in three. The command port is on the east edge. APB, scan, status, ``core_clk`` and ``core_rst_n`` are on
+the north edge.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails and M5, M6 and M7 straps, with the SRAMs joined from their M4 rails by M5.
+M7 is the top supply layer, where the die grid on M8 and M9 lands, and signals stay on M2 to M7. Static
+IR drop is judged with the die grid's M8 straps as the only feed points, one VDD and one VSS strap every
+20 um, landing on the M7 straps they cross. The SRAMs are taken at 2.5 mW for each 256x64, 1.0 mW for the
+256x32 and 0.5 mW for each 64x28.
+
+Clock tree
+----------
+
+The core_clk tree enters at the north edge's centre, with insertion at most 350 ps and skew at most 80 ps
+outside the skew schedule. The SRAM clock pins hang on the register tree, not on a separate macro tree.
+The first schedule entries are the nine SRAM clock pins, early by about 60 ps, because the macros need
+50 ps of hold on every input and their read paths gain the same time. An offset on a register that feeds
+itself changes nothing, so the allocate stage must close without one.
+
+Size
+----
+
+The plan estimated 42,000 instances in the four lanes, 5,000 for the sequencer, bridge and crossings, and
+1,000 for clock and scan, so about 48,000 as placed. ``REPAIR_DOMAINS`` is set to 8 or 16, whichever comes
+nearer that figure once the first synthesis has been counted.

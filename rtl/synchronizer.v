@@ -1,0 +1,26 @@
+// Two-flop level synchronizer, every bit on its own
+module synchronizer #(
+    parameter WIDTH = 1
+) (
+    input  wire             clk,
+    input  wire             rst,
+    input  wire [WIDTH-1:0] d,
+    output wire [WIDTH-1:0] q
+);
+
+    reg [WIDTH-1:0] stage1;
+    reg [WIDTH-1:0] stage2;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            stage1 <= {WIDTH{1'b0}};
+            stage2 <= {WIDTH{1'b0}};
+        end else begin
+            stage1 <= d;
+            stage2 <= stage1;
+        end
+    end
+
+    assign q = stage2;
+
+endmodule

@@ -516,6 +516,11 @@ last domain grants all eight spares in its last two beats gives W = s+9 and ``ma
 
 Program pages change no results, and WAIT after one completes at once.
 
+Microcode waits between two read pages of one plane. A PAGE that follows a read page without a WAIT
+starts before that page's results are final: the earlier page's last beats are still counted and
+allocated, and their map entries written, but its FAILBITS, UNREP_PAGE and NEWREP_PAGE are lost and do not
+enter the new page's.
+
 Page data
 ---------
 

@@ -1,0 +1,48 @@
+# scarban_bist on ASAP7, ORFS settings by stage
+
+PROJECT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))..)
+export PROJECT_ROOT
+
+export DESIGN_NAME     = scarban_bist
+export DESIGN_NICKNAME = scarban_bist
+export PLATFORM        = asap7
+export NUM_CORES       = 8
+
+# Libraries
+export ASAP7_USE_VT = LVT SLVT
+export CORNER       = WC
+SRAM_MACROS = fakeram7_256x32 fakeram_256x64 fakeram7_64x28
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_HOME)/asap7/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_HOME)/asap7/lib/NLDM/$(macro).lib)
+
+# Synthesis
+REPAIR_DOMAINS ?= 8
+export VERILOG_FILES           = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v))
+export VERILOG_TOP_PARAMS      = REPAIR_DOMAINS $(REPAIR_DOMAINS)
+export SDC_FILE                = $(PROJECT_ROOT)/constraints/flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS  = 1250
+export SYNTH_HIER_SEPARATOR    = /
+export SYNTH_CANONICALIZE_TCL  = $(PROJECT_ROOT)/flow/synth_canonicalize.tcl
+export SYNTH_ARGS              = -noabc
+export ADDER_MAP_FILE          =
+
+# Floorplan
+# ORFS draws a first outline from these, and floorplan.tcl draws the real one
+# from the same utilization and height-to-width ratio after the scan swap.
+export CORE_UTILIZATION    = 56
+export CORE_ASPECT_RATIO   = 0.6667
+export CORE_MARGIN         = 2.16
+export POST_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macros.tcl
+export PDN_TCL             = $(PROJECT_ROOT)/flow/pdn.tcl
+
+# Placement
+export PLACE_DENSITY                 = 0.62
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL          = $(PROJECT_ROOT)/flow/pins.tcl
+export IO_PLACER_H                   = M4
+export IO_PLACER_V                   = M5 M3
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

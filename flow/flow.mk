@@ -1,0 +1,71 @@
+# ORFS stages of scarban_bist, included by the top Makefile
+
+FLOW_WORK      ?= build/flow
+REPAIR_DOMAINS ?= 8
+FLOW_RESULTS    = $(FLOW_WORK)/results/asap7/scarban_bist/base
+FLOW_REPORTS    = $(FLOW_WORK)/reports/asap7/scarban_bist/base
+
+# The platform assigns DONT_USE_CELLS outright, so DFFHQx4 (which has no scan
+# twin) can only be added from make's command line, with the platform's list.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	PROJECT_ROOT=$(CURDIR) \
+	WORK_HOME=$(abspath $(FLOW_WORK)) \
+	REPAIR_DOMAINS=$(REPAIR_DOMAINS) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+FLOW_STAGES = synth floorplan place cts route final
+orfs_stage  = $(patsubst final,finish,$(1))
+
+# Each stage and those after it
+FLOW_LATER_synth     = synth floorplan place cts route finish
+FLOW_LATER_floorplan = floorplan place cts route finish
+FLOW_LATER_place     = place cts route finish
+FLOW_LATER_cts       = cts route finish
+FLOW_LATER_route     = route finish
+FLOW_LATER_final     = finish
+
+.PHONY: $(FLOW_STAGES) $(addprefix redo-,$(FLOW_STAGES)) cell-count check-floorplan check-floorplan-fault place-report
+
+# Stages
+$(FLOW_STAGES):
+	$(ORFS) $(call orfs_stage,$@)
+
+# Restart from a stage
+$(addprefix redo-,$(FLOW_STAGES)): redo-%:
+	$(ORFS) $(addprefix clean_,$(FLOW_LATER_$*))
+	$(ORFS) $(call orfs_stage,$*)
+
+# Cells by unit
+cell-count:
+	FLOW_DB=$(FLOW_RESULTS)/1_synth.odb openroad -no_init -exit flow/count_cells.tcl
+
+# Floorplan and scan targets
+check-floorplan:
+	FLOW_DB=$(FLOW_RESULTS)/3_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
+
+# Moves the west count SRAM 4 um off the core edge in a copy of the placed DEF.
+# The check must fail on it, and on its keep-out item.
+check-floorplan-fault:
+	mkdir -p $(FLOW_WORK)/fault
+	echo 'read_db $(FLOW_RESULTS)/3_place.odb; write_def $(FLOW_WORK)/fault/placed.def' > $(FLOW_WORK)/fault/write_def.tcl
+	openroad -no_init -exit $(FLOW_WORK)/fault/write_def.tcl
+	awk '/^UNITS DISTANCE MICRONS/ { dbu = $$4 } \
+	  $$1 == "-" && $$2 ~ /^u_lane0\/u_count\\?\/u_macro$$/ { moved = 1 } \
+	  moved && match($$0, /\( -?[0-9]+ -?[0-9]+ \)/) { split(substr($$0, RSTART + 2, RLENGTH - 4), at, " "); \
+	    $$0 = substr($$0, 1, RSTART - 1) "( " at[1] + 4 * dbu " " at[2] " )" substr($$0, RSTART + RLENGTH); moved = 0 } 1' \
+	  $(FLOW_WORK)/fault/placed.def > $(FLOW_WORK)/fault/moved.def
+	if FLOW_DB=$(FLOW_WORK)/fault/moved.def openroad -no_init -exit scripts/check_floorplan.tcl > $(FLOW_WORK)/fault/check.log 2>&1; \
+	  then cat $(FLOW_WORK)/fault/check.log; echo "check_floorplan passed a moved macro"; exit 1; fi
+	cat $(FLOW_WORK)/fault/check.log
+	grep -q '^FAIL .*keep-out' $(FLOW_WORK)/fault/check.log
+
+# Placement figures in the sign-off modes, with a global-route estimate
+place-report:
+	mkdir -p $(FLOW_REPORTS)
+	FLOW_DB=$(FLOW_RESULTS)/3_place.odb FLOW_MODE=func FLOW_GRT=1 \
+	  openroad -no_init -exit flow/place_report.tcl 2>&1 | tee $(FLOW_REPORTS)/place_func.rpt
+	FLOW_DB=$(FLOW_RESULTS)/3_place.odb FLOW_MODE=shift \
+	  openroad -no_init -exit flow/place_report.tcl 2>&1 | tee $(FLOW_REPORTS)/place_shift.rpt

@@ -1,0 +1,82 @@
+{
+  "top": "scarban_bist",
+  "files": [
+    "rtl/*.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "scarban_bist_tb",
+    "files": [
+      "model/scarban_model.sv",
+      "tb/page_buffer.sv",
+      "tb/array_controller.sv",
+      "tb/apb_master.sv",
+      "tb/scarban_bist_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 30,
+    "plusargs": [
+      "+test=workload",
+      "+test=repair",
+      "+test=latency",
+      "+test=stalls",
+      "+test=resets",
+      "+test=reset_traffic",
+      "+test=reset_sweep",
+      "+test=apb_errors",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/scarban_model.sv",
+  "macros": [
+    "fakeram7_256x32",
+    "fakeram_256x64",
+    "fakeram7_64x28"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_max_page_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,70 @@
+include = "signoff/scarban_bist.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/scarban_bist/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/scarban_bist/base/6_final.odb"
+gds = "build/flow/results/asap7/scarban_bist/base/6_final.gds"
+
+# Modes, functional first
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SRAM macros with the project's own models
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/sram/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/sram/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["rtl/sram/fakeram7_64x28.v"]
+
+# Asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_presetn"]
+modes = ["func"]
+reason = "outside reset pins, each into a two-stage reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_rst_sync.stage2"]
+modes = ["func"]
+reason = "the core's synchronized reset level, read in the APB domain through a two-stage synchronizer as CORE_RESET"
+
+# Handshake and status between core_clk and apb_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.core_req", "u_regs.ack", "u_seq.busy", "u_seq.done", "u_seq.stop_fail", "u_seq.stop_toggle"]
+reason = "four-phase request and acknowledge, and single-bit status levels and the stop toggle, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.core_addr", "u_apb.core_wdata", "u_apb.core_strb", "u_apb.core_write"]
+reason = "request words held stable while the synchronized request is high; the core captures them only after it has seen the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rdata", "u_regs.err"]
+reason = "response words held stable while the acknowledge is high; the bridge takes them only after it has seen the synchronized acknowledge"
+
+# Scan is stitched after placement
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops and chains are added by the flow after synthesis; functional mode holds scan_en and scan_mode low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from the core tree to the APB tree"

@@ -3,7 +3,7 @@ SHELL := /bin/bash
 ROOT := $(CURDIR)
 SIGNOFF_CONFIG := signoff/scarban_bist.toml
 
-.PHONY: all bench function early check-floorplan ci signoff model
+.PHONY: all bench function early ci picture place-gate place-gate-fault
 
 all: place
 
@@ -15,3 +15,31 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
 
 include flow/flow.mk
+
+# Layout picture of the placed design, for runs/
+picture:
+	mkdir -p build/picture
+	echo 'read_db $(FLOW_RESULTS)/3_place.odb; write_def build/picture/place.def' > build/picture/write_def.tcl
+	openroad -no_init -exit build/picture/write_def.tcl
+	klayout -zz -rd def=build/picture/place.def -rd png=runs/place.png -r scripts/layout_picture.py
+
+# Placed-database gate: SDC names, bounded endpoints, legal macros, supplies
+place-gate:
+	FLOW_MODE=func FLOW_DB=$(FLOW_RESULTS)/3_place.odb openroad -no_init -exit scripts/place_gate.tcl
+
+# The gate must fail on an SDC line that names a port the design lacks
+place-gate-fault:
+	mkdir -p build/gate_fault
+	cp constraints/func.sdc build/gate_fault/func.sdc
+	echo 'set_input_delay 100 -clock core_clk [get_ports pb9_rdata*]' >> build/gate_fault/func.sdc
+	if FLOW_SDC=build/gate_fault/func.sdc FLOW_MODE=func FLOW_DB=$(FLOW_RESULTS)/3_place.odb \
+	  openroad -no_init -exit scripts/place_gate.tcl > build/gate_fault/gate.log 2>&1; \
+	  then cat build/gate_fault/gate.log; echo "place_gate passed an SDC name that matches nothing"; exit 1; fi
+	grep '^FAIL  sdc func: get_ports pb9_rdata\* matches nothing' build/gate_fault/gate.log
+
+# Constraints and taps on the placed database, every mode and corner
+early:
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
+
+# Continuous integration: bench and mutants, flow through placement, gates
+ci: function place place-gate place-gate-fault early check-floorplan check-floorplan-fault

@@ -257,9 +257,12 @@ Floorplan
 
 The plan's estimate was about 6,900 um2 of standard cells (8,000 scan flip-flops at 0.36 um2, the rest at
 about 0.1 um2) and 3,511 um2 of SRAM. At 56% utilization, cells and macros over the core, that needs about
-18,600 um2, a core near 167 x 111 um with the long side south. The trial outline is computed by the
-floorplan script from the synthesized area and the same utilization, and the outline is fixed at RTL
-freeze from the measured area.
+18,600 um2, a core near 167 x 111 um with the long side south. The floorplan script computes the
+outline from the synthesized area after the scan swap at the same utilization, with the height rounded
+to whole 2.16 um steps (eight rows, 45 M4 tracks) so that rows, tracks and SRAM pins line up with the
+north edge. In run p1 that gave 5,367.5 um2 of cells and 3,511.2 um2 of SRAM, 15,855 um2 at 56%, and a
+core of 155.52 x 103.68 um (55.1%) in a die of 162.00 x 108.00 um. The outline is fixed at RTL freeze
+from the measured area.
 
 .. list-table::
    :header-rows: 1
@@ -308,5 +311,30 @@ Size
 ----
 
 The plan estimated 42,000 instances in the four lanes, 5,000 for the sequencer, bridge and crossings, and
-1,000 for clock and scan, so about 48,000 as placed. ``REPAIR_DOMAINS`` is set to 8 or 16, whichever comes
-nearer that figure once the first synthesis has been counted.
+1,000 for clock and scan, so about 48,000 as placed. The first synthesis (run p1) replaces these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells, D = 8
+     - cells, D = 16
+   * - each ``plane_lane``
+     - 8,583 to 8,797
+     - 7,322 to 7,399
+   * - sequencer, bridge, core registers, crossings
+     - 2,841
+     - 3,139
+   * - total synthesized
+     - 37,607
+     - 32,561
+   * - as placed, with taps and port buffers
+     - 39,277
+     -
+
+Neither setting comes near 48,000, and D = 8 is the nearer, so ``REPAIR_DOMAINS`` is 8. The planned size
+is corrected to about 40,000 instances as placed. The difference is in the lanes, which came to about
+8,700 cells each against the planned 10,500. Each lane has 1,550 flip-flops rather than the 2,000 that
+the plan's 8,000 scan flip-flops implied, and the popcount and the pattern generator map into fewer
+cells than estimated. Nothing was added to reach the planned figure. The clock tree, hold buffers and
+repair will add to the count, and the figure at RTL freeze is the one that counts.

@@ -1,0 +1,30 @@
+Runs
+====
+
+Every run that decided something, in order. Slack is at the SS corner in func mode unless a record says
+otherwise. Placement slack is with ideal clocks and placement parasitics. Figures that rest on the SRAMs'
+typical-only timing view are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - p1
+     - f787c27
+     - detailed placement, global-route estimate
+     - +345.0
+     - 0
+     - +9.6
+     - 0
+     - not routed
+     - 5,395
+     - `p1_place.rst <p1_place.rst>`_

@@ -68,3 +68,8 @@ reason = "scan flip-flops and chains are added by the flow after synthesis; func
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from the core tree to the APB tree"
+
+# A page with one lost cycle must not pass (DR-9)
+[[fault]]
+patch = "tests/faults/page_gap.patch"
+fails = "bench"

@@ -1,0 +1,169 @@
+Scarban-BIST design review
+==========================
+
+The plan was reviewed before design work by working concrete cases through it: area and pin counts
+against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the
+design's own hazards. Each finding below has its failing case, the fix taken, and the test or run that
+covers it. The state column says what has been run on the current design.
+
+Bench runs are named by their ``+test`` argument. Sign-off checks are named as ``signoff`` reports
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 30 25 22 10
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+     - state
+   * - DR-1
+     - serious
+     - A page holds 2^17 failing bits at most. A 17-bit count wraps to 0 on a dead plane, so the
+       over-limit branch is not taken and the plane passes.
+     - The count and the sequencer's limit compare are 18 bits.
+     - Bench ``repair``: a plane returns the complement of the expected data for a whole page.
+       FAILBITS must read 131,072 and the over-limit branch must be taken with LIMIT at 131,071.
+     - passes
+   * - DR-2
+     - serious
+     - The count word register must hold beat 4w+3's update of word w and load word w+1 on the same
+       edge, so every fourth beat's update would be lost.
+     - A 64-bit write-back register per lane takes the updated word, and the SRAM write comes from it.
+     - Bench ``repair``: threshold 2, failures in columns 15 and 16 on two pages. Both columns must be
+       in the map read over APB, as in the model.
+     - passes
+   * - DR-3
+     - serious
+     - The wait for page results looked only at map writes, so a page with no grant or with an
+       unrepairable column in its last beat branched on stale results.
+     - Results are final on the edge after the latest of the last allocate, the final popcount add and
+       the last map write, in every lane.
+     - Bench ``latency``: pages with 0, 1, 4 and 8 grants in the last domain's final beats and one with
+       an unrepairable column in beat 1,023. The branch and the ``arr_req`` edge are checked against the
+       model, and ``map_latency`` is printed.
+     - passes
+   * - DR-4
+     - serious
+     - Gating a lane's clock when its strobes stop blocks the last beat's capture, the last write-back,
+       the queue drain and the clears, so the sequencer waits for ever.
+     - The lane's gate stays open from page start to the result edge and during every clear.
+     - Bench ``latency`` and ``repair`` with gating active in the RTL. Sign-off ``gatesim`` repeats the
+       runs on both netlists.
+     - RTL passes; gate-level runs not yet made
+   * - DR-5
+     - serious
+     - An APB microcode read during a stall replaces the SRAM output that the sequencer executes.
+     - Every microcode access while the sequencer runs ends with PSLVERR and changes nothing.
+     - Bench ``stalls``: microcode reads and writes during each stall kind and in a running cycle, with
+       PSLVERR, an unchanged command trace and the model's ``arr_req`` edges.
+     - passes
+   * - DR-6
+     - serious
+     - A synchronous reset needs a clock edge, and a closed clock gate passes none, so a gated register
+       keeps a stale value through a reset.
+     - Each ``clock_gate`` ORs its domain's synchronized reset into the enable.
+     - Bench ``resets``: registers far from their reset values, then each reset alone and both together
+       at 40 ns with the lanes idle, and reset values read back. Sign-off ``gatesim`` from random starts.
+       The four-state simulation from all flip-flops unknown.
+     - RTL passes; gate-level and four-state runs not yet made
+   * - DR-7
+     - serious
+     - A count SRAM and a map SRAM side by side do not fit a lane's slice, and stacked with 15 um between
+       them they force utilization down to about 42%.
+     - Each map SRAM abuts its count SRAM, the microcode SRAM is flush with the north edge between lanes
+       1 and 2, and macros abut, lie flush or keep 15 um.
+     - ``scripts/check_floorplan.tcl`` in CI, ``signoff run --early`` on the placed database for taps,
+       and utilization on the final layout.
+     - placed design passes; final layout not yet made
+   * - DR-8
+     - minor
+     - The port table had no APB clock pin.
+     - ``apb_clk`` is on the north edge.
+     - ``signoff run --only design``.
+     - passes
+   * - DR-9
+     - minor
+     - Counting from the first to the last strobe gives 1,023 for a full page, so a page with one lost
+       cycle would give 1,024 and pass.
+     - ``page_cycles`` is the last strobe's edge minus the first's, plus one.
+     - Bench ``workload`` and the locked goal on ``bench_max_page_cycles``. The fault
+       ``tests/faults/page_gap.patch`` adds a one-cycle gap and must fail the goal.
+     - workload passes; the fault runs in a whole sign-off run
+   * - DR-10
+     - minor
+     - The compare-in-capture fallback was given about 500 ps, where setup, early derate, port-register
+       skew and the input buffer leave about 430 ps.
+     - The plan states 430 ps.
+     - Placed timing of the page-buffer inputs at SS, if the fallback is used. It is not used: the
+       compare stays in its own cycle.
+     - not needed
+   * - DR-11
+     - minor
+     - Behind its synchronizer the core runs two or three edges after ``core_rst_n`` falls and can raise
+       ``arr_req`` after the reset was asserted.
+     - A core reset takes effect from the third edge, and the minimum length counts running clocks.
+     - Bench ``resets``: ``arr_`` and ``pbN_`` outputs checked from that edge at the minimum length,
+       alone and with the APB reset.
+     - passes
+   * - DR-12
+     - minor
+     - An offset on a register that feeds itself changes no slack, so loop-register offsets cannot
+       rescue the allocate stage.
+     - The allocate stage closes without offsets. Offsets only move slack within a loop.
+     - Placed timing of the allocate endpoints at SS, and the skew-schedule script on the extracted tree.
+     - placed timing passes; tree not yet built
+   * - DR-13
+     - minor
+     - IR drop cannot be judged without the die grid's feed points.
+     - The analysis feeds the grid only at M8 die-grid straps, one VDD and one VSS every 20 um, landing on
+       the M7 straps.
+     - Sign-off ``ir`` with those ``power.sources``.
+     - not yet run
+   * - DR-14
+     - serious
+     - The page-buffer port has no start signal. A core reset after 500 strobes of a page returns the
+       lane's beat counter to 0 but not the page buffer's pointer, so every later column is counted and
+       repaired 500 beats off, with no error.
+     - The interface specification makes it a die requirement that the page buffer returns its pointer to
+       0 while ``core_rst_n`` is low and after 1,024 strobes, and every stream is exactly 1,024 strobes.
+     - Bench ``reset_traffic``: a core reset after 500 strobes, then a clear and a restart. The bench's
+       page buffer keeps exactly the stated rule and the map must equal the model's.
+     - passes
+   * - DR-15
+     - serious
+     - A core reset drops ``arr_req`` while an erase runs. If the controller still acknowledges the old
+       erase, that acknowledge completes the next read, and the lanes stream an unloaded page buffer.
+     - The interface specification makes it a die requirement that a request withdrawn before its
+       acknowledge is never acknowledged.
+     - Bench ``reset_traffic``: a core reset during a long erase, then a read, with the bench's controller
+       keeping the rule.
+     - passes
+   * - DR-16
+     - serious
+     - An APB reset during a map read that waits behind map writes drops the request, and the core later
+       acknowledges the old read while the bridge's next request is high, so a write completes without
+       being performed.
+     - ``core_regs`` watches the request while an access waits and cancels it if the request falls first.
+     - Bench ``reset_traffic`` (APB reset during a map read behind a map clear, then a control write that
+       must take effect) and ``reset_sweep``.
+     - passes
+   * - DR-17
+     - serious
+     - With shift defined but no capture cycle, capture on ``scan_clk`` would time paths between the
+       trees that functional timing never checks, and switching the clock muxes with ``core_clk`` running
+       can cut a pulse short.
+     - The interface specification requires capture on the functional clocks, with all clocks held low
+       while ``scan_mode`` and ``scan_en`` change.
+     - The scan shift simulation on the final netlist, with a capture pulse under that clock control.
+     - not yet built
+
+One finding of the first review was not taken. It held that sign-off reads only a ``FIGURE cycles`` line,
+so the goals on ``page_cycles`` and ``map_latency`` could not be judged. The bench check records every
+``FIGURE NAME`` line as ``bench_NAME`` with its minimum and maximum over the runs, so the goals stand.
+
+The result latency for 4, 8 and 16 domains, the count SRAM's one-port schedule, the four-phase handshake
+under a 40 ns reset in every phase, the macro areas, the south-edge pin pitch and the hold-buffer estimate
+(about 3.4% of cell area) were worked through and held.

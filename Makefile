@@ -43,3 +43,4 @@ early:
 
 # Continuous integration: bench and mutants, flow through placement, gates
 ci: function place place-gate place-gate-fault early check-floorplan check-floorplan-fault
+include scripts/own.mk

@@ -307,6 +307,43 @@ The first schedule entries are the nine SRAM clock pins, early by about 60 ps, b
 50 ps of hold on every input and their read paths gain the same time. An offset on a register that feeds
 itself changes nothing, so the allocate stage must close without one.
 
+Physical targets
+----------------
+
+Setup holds at SS (0.63 V, 100 C) with 5% OCV and the clock uncertainty, and hold holds at SS and FF.
+Besides the port budgets of *Scarban-BIST interface*, the layout must meet these targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured by
+   * - utilization, cells and macros over the core
+     - 56%, 3:2 outline with the long side south, fixed at RTL freeze
+     - ``scripts/check_floorplan.tcl``
+   * - core_clk insertion delay
+     - at most 350 ps
+     - the clock report of the tree
+   * - core_clk skew outside scheduled offsets
+     - at most 80 ps
+     - the clock report of the tree
+   * - each scheduled offset
+     - at most 100 ps, within 15 ps of its schedule at SS
+     - the clock report of the tree
+   * - hold buffers
+     - under 8% of standard-cell area
+     - ``scripts/vt_hold.tcl``
+   * - SLVT cells
+     - at most 32% of instances, LVT unrestricted
+     - ``scripts/vt_hold.tcl``
+   * - static IR drop
+     - 3% per rail
+     - sign-off ``ir``
+   * - signal routing
+     - M1 to M7, with M8 and M9 left to the die grid
+     - sign-off ``routing``
+
 Size
 ----
 

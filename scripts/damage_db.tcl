@@ -1,0 +1,81 @@
+# Damaged copies of a database, on which the project's own checks must fail
+
+read_db $::env(OWN_DB)
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+set plain_names {}
+foreach inst [$block getInsts] {
+  dict set plain_names [string map {\\ {}} [$inst getName]] $inst
+}
+
+switch $::env(OWN_DAMAGE) {
+  scan {
+    # Chain 3 skips its first flop: the second flop's SI moves to the net
+    # that fed the first.
+    set report [open $::env(OWN_CHAINS)]
+    set first ""
+    foreach line [split [read $report] \n] {
+      if {[lindex $line 0] eq "3"} {
+        set first [lindex $line 3]
+      }
+    }
+    close $report
+    if {![dict exists $plain_names $first]} {
+      error "damage_db: first flop '$first' of chain 3 not found"
+    }
+    set first_flop [dict get $plain_names $first]
+    set source [[$first_flop findITerm SI] getNet]
+    set second_si NULL
+    foreach iterm [[[$first_flop findITerm QN] getNet] getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        set second_si $iterm
+      }
+    }
+    if {$second_si eq "NULL"} {
+      error "damage_db: $first does not drive an SI pin directly"
+    }
+    $second_si disconnect
+    $second_si connect $source
+    puts "damage_db: chain 3 bypasses $first, [[$second_si getInst] getName] SI now on [$source getName]"
+  }
+  reset {
+    # The core reset synchronizer's second stage feeds back its own QN, so it
+    # keeps the X it starts with.
+    set stage2 NULL
+    dict for {name inst} $plain_names {
+      if {[regexp {^u_core_rst_sync/stage2\$} $name]} {
+        set stage2 $inst
+      }
+    }
+    if {$stage2 eq "NULL"} {
+      error "damage_db: no u_core_rst_sync/stage2 flop"
+    }
+    set data [$stage2 findITerm D]
+    $data disconnect
+    $data connect [[$stage2 findITerm QN] getNet]
+    puts "damage_db: [$stage2 getName] D tied to its own QN"
+  }
+  slvt {
+    # Every second LVT cell goes to its SLVT twin
+    set swapped 0
+    set index 0
+    foreach inst [$block getInsts] {
+      set name [[$inst getMaster] getName]
+      if {![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} twin_name] || [incr index] % 2} {
+        continue
+      }
+      set twin [$db findMaster $twin_name]
+      if {$twin ne "NULL"} {
+        $inst swapMaster $twin
+        incr swapped
+      }
+    }
+    puts "damage_db: $swapped cells swapped from LVT to SLVT"
+  }
+  default {
+    error "damage_db: OWN_DAMAGE must be scan, reset or slvt"
+  }
+}
+
+write_db $::env(OWN_DAMAGED)

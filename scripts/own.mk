@@ -1,0 +1,94 @@
+# The project's own checks on a layout database: scan shift, four-state reset, Vt and hold buffers
+
+OWN_DB     ?= $(FLOW_RESULTS)/3_place.odb
+OWN_CHAINS ?= $(FLOW_REPORTS)/scan_chains.rpt
+OWN_WORK   ?= build/own
+
+ASAP7_CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+OWN_MODELS = $(foreach vt,R L SL,$(OWN_WORK)/models/cells_$(vt).v) $(wildcard rtl/sram/*.v)
+
+.PHONY: own-checks own-checks-fault own-models own-netlist \
+	scan-shift scan-shift-fault four-state four-state-fault vt-hold vt-hold-fault
+
+own-checks: scan-shift four-state vt-hold
+
+own-checks-fault: scan-shift-fault four-state-fault vt-hold-fault
+
+# Cell models
+# The kit has models for RVT only, so the LVT and SLVT copies are renamed at
+# run time. Flop and latch outputs get 10 ps in every copy. With zero delay,
+# Icarus can update a flop on a short clock branch before a flop on a longer
+# branch samples it, and one chain of the post-CTS netlist skipped a bit so.
+# Icarus refuses ifnone on edge paths, whose delays are zero anyway, so those
+# lines are dropped.
+own-models:
+	mkdir -p $(OWN_WORK)/models
+	for vt in R L SL; do \
+	  sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" \
+	      -e 's/^\(\s*\)buf (\(QN\?\), \(int_fwire_IQN\?\));/\1buf #0.01 (\2, \3);/' \
+	      -e '/ifnone (\(CLK => GCLK\|posedge\|negedge\)/d' \
+	      $(ASAP7_CELL_MODELS)/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_201020.v \
+	      $(ASAP7_CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v > $(OWN_WORK)/models/cells_$$vt.v || exit 1; \
+	done
+
+# Written on every run, since OWN_DB may name another stage than last time
+own-netlist:
+	mkdir -p $(OWN_WORK)
+	OWN_DB=$(OWN_DB) OWN_NETLIST=$(OWN_WORK)/netlist.v openroad -no_init -exit scripts/write_netlist.tcl
+
+# Scan shift and capture
+scan-shift: own-models own-netlist
+	set -o pipefail; python3 scripts/scan_shift.py --netlist $(OWN_WORK)/netlist.v --chains $(OWN_CHAINS) \
+	  --work $(OWN_WORK)/scan_shift $(OWN_MODELS) | tee $(OWN_WORK)/scan_shift.rpt
+
+# Chain 3 skips its first flop in a copy of the database. Only chain 3 may fail.
+scan-shift-fault: own-models
+	mkdir -p $(OWN_WORK)/fault_scan
+	OWN_DB=$(OWN_DB) OWN_CHAINS=$(OWN_CHAINS) OWN_DAMAGE=scan OWN_DAMAGED=$(OWN_WORK)/fault_scan/damaged.odb \
+	  openroad -no_init -exit scripts/damage_db.tcl
+	OWN_DB=$(OWN_WORK)/fault_scan/damaged.odb OWN_NETLIST=$(OWN_WORK)/fault_scan/netlist.v \
+	  openroad -no_init -exit scripts/write_netlist.tcl
+	if python3 scripts/scan_shift.py --netlist $(OWN_WORK)/fault_scan/netlist.v --chains $(OWN_CHAINS) \
+	  --work $(OWN_WORK)/fault_scan $(OWN_MODELS) > $(OWN_WORK)/fault_scan/scan_shift.rpt 2>&1; \
+	  then cat $(OWN_WORK)/fault_scan/scan_shift.rpt; echo "scan_shift passed a chain that skips a flop"; exit 1; fi
+	cat $(OWN_WORK)/fault_scan/scan_shift.rpt
+	grep -q '^FAIL \+3 ' $(OWN_WORK)/fault_scan/scan_shift.rpt
+	grep -q '^FIGURE scan_chains_passed 15$$' $(OWN_WORK)/fault_scan/scan_shift.rpt
+
+# Four-state reset: netlist $(1) simulated in folder $(2)
+four_state_run = mkdir -p $(2) && \
+	iverilog -g2012 -s four_state_tb -o $(2)/four_state.vvp scripts/four_state_tb.v $(1) $(OWN_MODELS) && \
+	timeout 600 vvp -n $(2)/four_state.vvp > $(2)/four_state.log
+
+four-state: own-models own-netlist
+	$(call four_state_run,$(OWN_WORK)/netlist.v,$(OWN_WORK)/four_state)
+	cat $(OWN_WORK)/four_state/four_state.log
+	grep -q '^PASS  four_state' $(OWN_WORK)/four_state/four_state.log
+
+# The core reset synchronizer's second stage holds its own X in a copy of the database
+four-state-fault: own-models
+	mkdir -p $(OWN_WORK)/fault_reset
+	OWN_DB=$(OWN_DB) OWN_DAMAGE=reset OWN_DAMAGED=$(OWN_WORK)/fault_reset/damaged.odb \
+	  openroad -no_init -exit scripts/damage_db.tcl
+	OWN_DB=$(OWN_WORK)/fault_reset/damaged.odb OWN_NETLIST=$(OWN_WORK)/fault_reset/netlist.v \
+	  openroad -no_init -exit scripts/write_netlist.tcl
+	$(call four_state_run,$(OWN_WORK)/fault_reset/netlist.v,$(OWN_WORK)/fault_reset)
+	cat $(OWN_WORK)/fault_reset/four_state.log
+	if grep -q '^PASS' $(OWN_WORK)/fault_reset/four_state.log; \
+	  then echo "four_state passed a core reset that never leaves X"; exit 1; fi
+	grep -q '^FAIL .* arr_req x' $(OWN_WORK)/fault_reset/four_state.log
+
+# SLVT and hold-buffer shares
+vt-hold:
+	OWN_DB=$(OWN_DB) openroad -no_init -exit scripts/vt_hold.tcl
+
+# Every second LVT cell swapped to SLVT in a copy of the database
+vt-hold-fault:
+	mkdir -p $(OWN_WORK)/fault_slvt
+	OWN_DB=$(OWN_DB) OWN_DAMAGE=slvt OWN_DAMAGED=$(OWN_WORK)/fault_slvt/damaged.odb \
+	  openroad -no_init -exit scripts/damage_db.tcl
+	if OWN_DB=$(OWN_WORK)/fault_slvt/damaged.odb openroad -no_init -exit scripts/vt_hold.tcl \
+	  > $(OWN_WORK)/fault_slvt/vt_hold.log 2>&1; \
+	  then cat $(OWN_WORK)/fault_slvt/vt_hold.log; echo "vt_hold passed an SLVT share over the limit"; exit 1; fi
+	cat $(OWN_WORK)/fault_slvt/vt_hold.log
+	grep -q '^FAIL  SLVT share' $(OWN_WORK)/fault_slvt/vt_hold.log

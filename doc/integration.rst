@@ -1,0 +1,61 @@
+Scarban-BIST integration notes
+==============================
+
+Scarban-BIST is delivered as one flat block for the logic wafer of the bonded die. These notes list what
+the die must provide around it and what the block assumes of the die. Port timing and behaviour are in
+*Scarban-BIST interface*, and the floorplan and clocking in *Scarban-BIST plan*.
+
+Die requirements
+----------------
+
+The block's correct operation rests on four rules that the die's own logic must keep.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - reason
+   * - Each page buffer returns its beat pointer to 0 while ``core_rst_n`` is low and after 1,024
+       strobes.
+     - The page-buffer port has no start signal. A core reset can cut a stream short, and without this
+       rule the next stream would start in mid-page and every failing column would be counted under
+       the wrong address.
+   * - The array controller never acknowledges a request that fell before its acknowledge, and
+       acknowledges a request only for that request's own operation.
+     - A core reset withdraws a running command. A late acknowledge of an erase would otherwise complete
+       the next read.
+   * - Both resets stay low for at least 40 ns with ``core_clk`` and ``apb_clk`` running.
+     - Each domain synchronizes its own reset, and each side of the APB handshake must see the other's
+       reset (the plan, section *Clocks, resets and modes*).
+   * - Scan capture uses the functional clocks. All clocks are held low while ``scan_mode`` and
+       ``scan_en`` change, then one domain's clock is pulsed a counted number of times.
+     - Capture on ``scan_clk`` would time paths between the two trees that functional timing never
+       checks, and switching the clock muxes with ``core_clk`` running can cut a pulse short.
+
+Power
+-----
+
+The block's grid ends on M7. M8 and M9 belong to the die grid, which is assumed to land on the block's M7
+straps with one VDD and one VSS strap every 20 um on M8. The static IR drop of the block is analysed with
+those straps as the only feed points. The block's drop must be added to the die grid's own, and the 3%
+per rail of the specification is the block's share.
+
+The SRAM power figures used for the analysis are 2.5 mW for each 256x64 macro, 1.0 mW for the 256x32 and
+0.5 mW for each 64x28, since the kit's macros have no power view of their own.
+
+Clocks
+------
+
+``core_clk`` enters at the north edge's centre. The die's clock generator sees the block's tree as one
+load whose insertion delay is at most 350 ps at SS. ``apb_clk`` and ``scan_clk`` also enter on the
+north edge. ``apb_clk`` is asynchronous to ``core_clk``, and every crossing between them is bounded to
+one ``core_clk`` period.
+
+Hand-off views
+--------------
+
+The hand-off set is the GDS, a LEF abstract, Liberty at each corner, the netlist, SPEF and the SDC of
+each mode. Each Liberty view must be written in a session with only its own corner loaded, so that the
+fast view does not take the slow corner's delays. The ``views`` target that writes them is not built
+yet. The SRAM timing is from the kit's typical-only view, so every figure that includes an SRAM path is
+an estimate.

@@ -44,3 +44,7 @@ early:
 # Continuous integration: bench and mutants, flow through placement, gates
 ci: function place place-gate place-gate-fault early check-floorplan check-floorplan-fault
 include scripts/own.mk
+
+# Die-grid feed points for sign-off's IR-drop analysis (DR-13)
+power-sources:
+	FLOW_DB=$(FLOW_RESULTS)/3_place.odb OUT=signoff/power_sources.toml openroad -no_init -exit scripts/power_sources.tcl

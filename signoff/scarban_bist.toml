@@ -1,4 +1,4 @@
-include = "signoff/scarban_bist.limits.toml"
+include = ["signoff/scarban_bist.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]

@@ -43,7 +43,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 30,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=repair",
@@ -54,7 +54,9 @@
       "+test=reset_sweep",
       "+test=apb_errors",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=4"
     ]
   },
   "spec": "doc/interface.rst",

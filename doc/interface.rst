@@ -209,12 +209,13 @@ handshake.
    * - ``core_rst_n`` alone
      - from the third ``core_clk`` edge after it falls (the fourth if it falls inside the first stage's
        setup window)
-     - ``arr_req``, ``pbN_ren``, ``pbN_wen`` and ``pbN_wdata`` are low, ``arr_ack`` is ignored, the
+     - every ``arr_`` and ``pbN_`` output is low, ``arr_ack`` is ignored, the
        sequencer is stopped, every core-side APB access ends with PSLVERR, ``sts_busy``, ``sts_done``
        and ``sts_fail`` fall, and STATUS.CORE_RESET reads 1
      - core registers hold their reset values. Core-side APB accesses end with PSLVERR until
        STATUS.CORE_RESET reads 0, which is at most 3 ``core_clk`` and 3 ``apb_clk`` edges after the rise.
-       The count SRAMs and maps keep their contents and must be cleared by microcode.
+       The microcode, count and map SRAMs keep their contents, and microcode must clear the count SRAMs
+       and maps.
    * - ``apb_presetn`` alone
      - from the third ``apb_clk`` edge after it falls
      - ``apb_pready``, ``apb_pslverr``, ``apb_prdata`` and ``sts_irq`` are low, so no APB transfer
@@ -266,7 +267,7 @@ PSLVERR is returned, and nothing changes, in these cases:
    * - address not in the map below
      - any
    * - write to a read-only register or to a map
-     - STATUS bits other than IRQ are read-only, SEQ, ADDR, ARRFAIL, maps, results
+     - SEQ, ADDR, ARRFAIL, maps, results (a STATUS write only clears IRQ, and its other bits are ignored)
    * - microcode read or write while the sequencer runs
      - 0x400 to 0x7FC
    * - microcode write with PSTRB other than 4'b1111
@@ -316,8 +317,8 @@ Register map
      - ARRFAIL
      - R
      - core
-     - [3:0] ``arr_fail`` of the last acknowledged command, [4] set when any acknowledged command since
-       START had a bit of ``arr_fail`` set
+     - [3:0] ``arr_fail`` of the last acknowledged command, all four bits as sampled, [4] set when any
+       acknowledged command since START had a bit of ``arr_fail`` set. START clears both fields.
    * - 0x400 + 4i
      - UCODE[i]
      - RW
@@ -354,7 +355,8 @@ All other addresses return PSLVERR. Unused bits read 0.
 STATUS.BUSY, DONE and FAIL, and the pins ``sts_busy``, ``sts_done`` and ``sts_fail``, are the core's
 status synchronized into the APB domain, each by its own two-stage synchronizer. START sets BUSY and clears
 DONE and FAIL. STOP clears BUSY and sets DONE, and sets FAIL for STOP with its fail bit. The pins can differ
-from one another for one ``apb_clk`` cycle, so FAIL is read one cycle after DONE rises. IRQ is set when a
+from one another for one ``apb_clk`` cycle, so FAIL is read one cycle after DONE rises. Each pin follows
+the core's status within three ``apb_clk`` periods. IRQ is set when a
 test ends (the core toggles a flag at every STOP, which crosses by its own synchronizer), and
 ``sts_irq`` = IRQ and CTRL.IRQ_EN. An IRQ that is set and cleared in the same cycle stays set. A core
 reset clears the core's status, so the pins fall, and it can lose the IRQ of a test that ended in the
@@ -373,12 +375,12 @@ Requests never meet.
 
 *Map SRAM of each lane.* The allocator writes one queued entry per cycle while its queue is not empty, and
 a clear writes every entry. An APB map read waits for a cycle in which the lane has no pending map write
-and no clear in progress, and returns every entry written before it. A queue holds at most 64 entries per
+and no clear (of counts or maps) in progress, and returns every entry written before it. A queue holds at most 64 entries per
 clear, so the wait is bounded.
 
 *Four grants in one domain in one cycle.* A beat's four columns lie in one domain. They are granted in
-column order, lowest first, while spares remain. The first takes map address dS + USED, the next dS + USED
-+ 1 and so on.
+column order, lowest first, while spares remain. The first takes map address dS + POOL[d], the next
+dS + POOL[d] + 1 and so on.
 
 *Results, pools and flags.* An APB read returns the register's value in some cycle during the access, so
 a read during a page returns a value of that page in progress. The order against the lane is free.

@@ -31,7 +31,6 @@ module array_controller (
   bit [9:0]    wl;
   bit [31:0]   random_state;
 
-  int requests;
   int acknowledged;
   int withdrawn;
   int errors;
@@ -44,7 +43,6 @@ module array_controller (
     hold_left     = 0;
     remaining     = 0;
     held          = 0;
-    requests      = 0;
     acknowledged  = 0;
     withdrawn     = 0;
     errors        = 0;
@@ -105,7 +103,6 @@ module array_controller (
           block     = arr_block;
           wl        = arr_wl;
           remaining = latency[op] + ((jitter > 0) ? int'(random_word() % 32'(jitter + 1)) : 0);
-          requests++;
           state = CTRL_BUSY;
         end
       end

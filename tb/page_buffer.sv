@@ -42,8 +42,6 @@ module page_buffer #(
   bit [31:0] noise_state;
 
   int errors;
-  int streams;
-  int cut_streams;
 
   initial begin
     pointer       = 0;
@@ -54,8 +52,6 @@ module page_buffer #(
     edge_count    = 0;
     last_strobe   = 0;
     errors        = 0;
-    streams       = 0;
-    cut_streams   = 0;
     noise_state   = 32'h2545_F491 ^ (32'(PLANE) << 8);
     rdata         = '0;
     foreach (buffer[b]) buffer[b] = '1;
@@ -99,7 +95,9 @@ module page_buffer #(
     faults.push_back(f);
   endfunction
 
-  // One entry of 72 bits: kind, plane, flags, block, 4'b0, column, mask
+  // A fault file holds one 72-bit entry a line, {kind, plane, flags, block, 4'b0, column, mask}
+  // in hex. Kind 1 holds the mask bits at 0, kind 2 at 1 and kind 3 inverts them. Flag bit 0
+  // applies the fault in every block and flag bit 1 in every column.
   function automatic void load_faults(string file);
     logic [71:0] entries [256];
     foreach (entries[i]) entries[i] = '0;
@@ -160,7 +158,6 @@ module page_buffer #(
     edge_count++;
 
     if (!core_rst_n) begin
-      if (stream_length != 0) cut_streams++;
       pointer       = 0;
       read_due      = 0;
       stream_length = 0;
@@ -174,7 +171,6 @@ module page_buffer #(
       if (ren || wen) begin
         if (stream_length == 0) begin
           stream_read = ren;
-          streams++;
         end else if (last_strobe != edge_count - 1 || stream_read != ren) begin
           report($sformatf("stream broken after %0d strobes", stream_length));
         end

@@ -155,6 +155,7 @@ module scarban_bist_tb;
     failures++;
     $display("BENCH FAIL %s (%0t, core edge %0d)", message, $realtime, core_edge);
     if (failures >= 20) begin
+      print_figures();
       $display("BENCH FAIL stopped after %0d errors", failures);
       $finish;
     end
@@ -228,6 +229,7 @@ module scarban_bist_tb;
   bit       page_read;
   longint   page_first;
   longint   page_last;
+  int       page_strobes;
   longint   last_read_sample;
   bit       read_seen;
   int       pages_seen;
@@ -235,6 +237,7 @@ module scarban_bist_tb;
   int       page_cycles_max;
   int       latency_max;
   int       probes;
+  int       mismatches;
   bit       req_prev;
   // Edges spent by the model in a command handshake, page stream, WAIT, running cycle, clear
   int       state_edges [5];
@@ -254,6 +257,7 @@ module scarban_bist_tb;
       pages_cut++;
       return;
     end
+    // DR-9: every page takes exactly 1,024 edges
     cycles = int'(page_last - page_first + 1);
     pages_seen++;
     if (cycles > page_cycles_max) page_cycles_max = cycles;
@@ -263,8 +267,11 @@ module scarban_bist_tb;
     if (page_read) last_read_sample = page_last + 2;
   endfunction
 
+  // After a few differences the model has lost step, so the comparison stops there
   function automatic void mismatch(string what);
-    fail({"port trace differs from the model: ", what});
+    mismatches++;
+    if (mismatches <= 4) fail({"port trace differs from the model: ", what});
+    if (mismatches == 4) $display("BENCH FAIL port comparison stopped");
   endfunction
 
   always @(negedge core_clk) begin
@@ -284,7 +291,7 @@ module scarban_bist_tb;
     if (!armed) begin
       // nothing is judged before the reset has acted
     end else if (core_reset_now) begin
-      // Outputs launched from the third edge after core_rst_n falls
+      // DR-11: outputs launched from the third edge after core_rst_n falls are low
       if (outputs_high)
         fail($sformatf("core outputs not low in core reset (req %b ren %b wen %b)", arr_req, ren, wen));
       if (page_open) close_page(1);
@@ -300,14 +307,16 @@ module scarban_bist_tb;
       end
 
       if (synced) begin
-        if (arr_req !== model.command.req)
+        if (mismatches >= 4) begin
+          // only the port figures are still measured
+        end else if (arr_req !== model.command.req)
           mismatch($sformatf("arr_req %b, model %b", arr_req, model.command.req));
         else if (arr_req && {arr_op, arr_plane, arr_block, arr_wl} !==
                  {model.command.op, model.command.plane, model.command.block, model.command.wl})
           mismatch($sformatf("command op %0d plane %h block %03h wl %03h, model op %0d plane %h block %03h wl %03h",
                              arr_op, arr_plane, arr_block, arr_wl, model.command.op,
                              model.command.plane, model.command.block, model.command.wl));
-        for (int n = 0; n < 4; n++) begin
+        for (int n = 0; n < 4 && mismatches < 4; n++) begin
           if (ren[n] !== model.ren[n] || wen[n] !== model.wen[n])
             mismatch($sformatf("plane %0d ren %b wen %b, model ren %b wen %b", n, ren[n], wen[n],
                                model.ren[n], model.wen[n]));
@@ -315,19 +324,20 @@ module scarban_bist_tb;
             mismatch($sformatf("plane %0d wdata %h, model %h", n, wdata[n], model.wdata[n]));
         end
 
-        if (page_open) begin
-          if ((ren | wen) == 0) close_page(0);
-          else begin
-            if ((ren | wen) != page_planes)
-              fail($sformatf("planes %b strobe in a page of planes %b", ren | wen, page_planes));
-            page_last = core_edge;
+        // A page ends with its 1,024th strobe, so a gap lengthens page_cycles
+        if ((ren | wen) != 0) begin
+          if (!page_open) begin
+            page_open    = 1;
+            page_planes  = ren | wen;
+            page_read    = ren != 0;
+            page_first   = core_edge;
+            page_strobes = 0;
+          end else if ((ren | wen) != page_planes) begin
+            fail($sformatf("planes %b strobe in a page of planes %b", ren | wen, page_planes));
           end
-        end else if ((ren | wen) != 0) begin
-          page_open   = 1;
-          page_planes = ren | wen;
-          page_read   = ren != 0;
-          page_first  = core_edge;
-          page_last   = core_edge;
+          page_last = core_edge;
+          page_strobes++;
+          if (page_strobes == 1024) close_page(0);
         end
 
         if (arr_req && !req_prev && model.probe && read_seen) begin
@@ -655,10 +665,10 @@ module scarban_bist_tb;
     irq_known    = 1;
   endtask
 
-  task automatic print_figures();
+  function automatic void print_figures();
     if (pages_seen > 0) $display("FIGURE page_cycles %0d", page_cycles_max);
     if (probes > 0) $display("FIGURE map_latency %0d", latency_max);
-  endtask
+  endfunction
 
   task automatic finish_test();
     int errors;
@@ -706,6 +716,7 @@ module scarban_bist_tb;
     page_cycles_max = 0;
     latency_max = 0;
     probes      = 0;
+    mismatches  = 0;
     req_prev    = 0;
     foreach (state_edges[i]) state_edges[i] = 0;
     last_read_sample = 0;
@@ -713,12 +724,12 @@ module scarban_bist_tb;
     page_read   = 0;
     page_first  = 0;
     page_last   = 0;
+    page_strobes = 0;
     start_setup_time = 0;
     start_done_time  = 0;
     start_edge_time  = 0;
     core_reset_rise  = 0;
     apb_reset_rise   = 0;
-    irq_known   = 1;
     irq_enabled = 0;
     irq_expected = 0;
     irq_known   = 1;
@@ -734,7 +745,8 @@ module scarban_bist_tb;
     u_pb3.seed_noise(seed + 37);
     u_ctrl.seed_random(seed);
 
-    // apb_clk edges keep 0.3 to 0.5 ns from every core_clk edge
+    // apb_clk edges fall 0.31 to 0.51 ns after a core_clk edge, so neither they nor the
+    // reset edges placed 0.2 ns after a core_clk edge ever coincide with one
     apb_period = 10.0;
     apb_phase  = 0.625 * real'(seed % 7) + 0.31 + 0.05 * real'(seed % 5);
     model = new(REPAIR_DOMAINS);
@@ -747,11 +759,12 @@ module scarban_bist_tb;
       end
     join_none
 
-    watchdog_us = 2000.0;
+    watchdog_us = 400.0;
     fork
       begin
         #(watchdog_us * 1000.0);
         fail($sformatf("watchdog: test %s still running after %0.0f us", test_name, watchdog_us));
+        print_figures();
         $finish;
       end
     join_none

@@ -85,6 +85,50 @@
     // Every column failing at threshold 7, counts saturating at 7
     run_program("repair_saturation");
     check_results(4'hF, 2);
+
+    // Every queue slot of every lane, through 64 grants per page
+    for (int round = 0; round < 4; round++) queue_round(round);
+  endtask
+
+  // Round n reads block 0x024 + n on all planes but n, with eight faulty columns in every
+  // domain, then programs plane n with block 0x0AB at once. Even rounds spread the columns
+  // (four of the last domain's in beat 1,023). Odd rounds put them at the end of even domains
+  // and the start of odd ones, so sixteen grants in four beats fill the queue twelve deep.
+  task automatic queue_round(input int skip);
+    bit [11:0] block;
+    bit [3:0]  readers;
+    int        picked [8];
+    int        offset;
+    bit        fresh;
+    block   = 12'h024 + 12'(skip);
+    readers = 4'hF & ~(4'b1 << skip);
+    clear_faults();
+    for (int n = 0; n < 4; n++) begin
+      if (n == skip) continue;
+      for (int d = 0; d < REPAIR_DOMAINS; d++) begin
+        for (int i = 0; i < 8; i++) begin
+          do begin
+            if (skip % 2 == 1) offset = (d % 2 == 0) ? 504 + i : i;
+            else if (d == REPAIR_DOMAINS - 1 && i < 4) offset = 508 + i;
+            else offset = random_range(0, 511);
+            fresh  = 1;
+            for (int j = 0; j < i; j++) if (picked[j] == offset) fresh = 0;
+          end while (!fresh);
+          picked[i] = offset;
+          add_fault(n, 4'd3, 0, 0, block, 12'(512 * d + offset), random_word() | 32'h1);
+        end
+      end
+    end
+    load_program("repair_queue");
+    program_words[2] = 32'h1000_0000 | 32'(block);
+    program_words[3] = 32'h1800_0000 | 32'(readers);
+    program_words[7] = 32'h1800_0000 | 32'(4'b1 << skip);
+    write_program(8'h00);
+    start_program();
+    wait_done();
+    check_sequencer();
+    clear_irq();
+    check_results(readers, 2);
   endtask
 
   task automatic test_latency();
@@ -188,7 +232,7 @@
     u_ctrl.set_fail(2'd2, 12'h051, 4'b0101);
     set_irq_enable(1);
 
-    // DR-6: core reset alone with the lanes idle; the first access follows at once
+    // DR-6: core reset alone with the lanes idle, and an access in the first cycle after it
     traffic();
     to_reset_point();
     pulse_resets(1, 0, 40.0);
@@ -209,7 +253,7 @@
       check_status(0, 0, 0);
     end
 
-    // DR-6: APB reset alone; a transfer started at once waits for the bridge
+    // DR-6: APB reset alone, and a transfer started at once that waits for the bridge
     traffic();
     to_reset_point();
     pulse_resets(0, 1, 40.0);
@@ -275,8 +319,8 @@
     load_faults("midpage_faults");
     set_irq_enable(1);
 
-    // Core reset after 500 strobes of a read page, then a clean restart: the page
-    // buffer pointer must start again at beat 0
+    // DR-14: core reset after 500 strobes of a read page, then a clean restart. The page
+    // buffer pointer must start again at beat 0.
     load_program("midpage");
     start_program();
     wait_strobes(1, 500);
@@ -299,7 +343,7 @@
     run_program("midpage");
     check_results(4'hF, 1);
 
-    // Core reset during a long erase: the next read completes on its own acknowledge
+    // DR-15: core reset during a long erase, and the next read completes on its own acknowledge
     u_ctrl.latency[2] = 3000;
     withdrawn = u_ctrl.withdrawn;
     load_program("erase_long");
@@ -315,7 +359,7 @@
     check_results(4'hF, 1);
     u_ctrl.latency[2] = 400;
 
-    // APB reset while a map read waits for a map clear, then control writes
+    // DR-16: APB reset while a map read waits for a map clear, then control writes
     load_program("clear_wait");
     start_program();
     wait_clear();
@@ -382,7 +426,7 @@
     check_sequencer();
   endtask
 
-  // Resets swept over every APB cycle of a core-side access
+  // DR-16: resets swept over every APB cycle of a core-side access
   task automatic sweep_write(input int kind, input int k);
     bit [31:0] old_word, new_word, value, readback;
     bit        error, aborted, core, apb;
@@ -502,6 +546,15 @@
       read_reg(unmapped[i], value, 1);
       write_reg(unmapped[i], 32'hFFFF_FFFF, 1);
     end
+
+    // Every other word outside the map
+    for (int address = 0; address < 4096; address += 4) begin
+      if (address < 12'h018 || (address >= 12'h400 && address < 12'hC00)) continue;
+      if (address < 12'hE00 && address >= 12'hC00 &&
+          ((address & 12'h7F) < 12'h00C || (address & 12'h7F) >= 12'h040)) continue;
+      read_reg(12'(address), value, 1);
+      write_reg(12'(address), 32'hFFFF_FFFF, 1);
+    end
     foreach (read_only[i]) write_reg(read_only[i], 32'hFFFF_FFFF, 1);
     check_sequencer();
     check_results(4'hF, 1);
@@ -600,7 +653,7 @@
     end
   endtask
 
-  function automatic void random_program(int actions);
+  function automatic void random_program(bit [7:0] base, int actions);
     bit [31:0] words [$];
     bit [3:0]  mask;
     bit [3:0]  pattern;
@@ -629,7 +682,7 @@
                           32'(pattern_seed));
           words.push_back(32'h7000_0000);
           if (random_range(0, 1) != 0) begin
-            top = 8'(words.size() + 2);
+            top = base + 8'(words.size() + 2);
             words.push_back(32'h8000_0000 | (32'(random_range(0, 1)) << 27) |
                             (32'(random_range(1, 3)) << 24) | 32'(top));
             words.push_back(32'h6000_0000);
@@ -647,13 +700,13 @@
         4: begin
           commanded = 1;
           words.push_back(32'h6000_0000 | 32'(random_range(0, 3)));
-          top = 8'(words.size() + 2);
+          top = base + 8'(words.size() + 2);
           words.push_back(32'h8400_0000 | (32'(random_range(0, 1)) << 27) | 32'(top));
           words.push_back(32'h2400_0000 | 32'(random_range(1, 4095)));
         end
         5: begin
           words.push_back(32'h3800_0000 | 32'(random_range(1, 3)));
-          top = 8'(words.size());
+          top = base + 8'(words.size());
           words.push_back(32'h2000_0000 | 32'(random_range(0, 4095)));
           words.push_back((32'(10 + random_range(0, 4)) << 28) | (random_word() & 32'h0FFF_FFFF));
           words.push_back(32'h4800_0000 | 32'(top));
@@ -668,7 +721,7 @@
           words.push_back(32'h1C00_0000 | (random_word() & 32'h0000_3FFF));
           words.push_back(32'h1800_0000 | 32'(mask));
           words.push_back(32'h7000_0000);
-          top = 8'(words.size() + 2);
+          top = base + 8'(words.size() + 2);
           condition = random_range(0, 7);
           if (condition == 4 && !commanded) condition = 5;
           words.push_back(32'h8000_0000 | (32'(random_range(0, 1)) << 27) |
@@ -703,27 +756,14 @@
     end
   endtask
 
-  task automatic test_random();
-    int        kind;
-    int        delay;
-    int        irq;
-    realtime   busy_fall;
-    bit        core, apb;
-    power_on();
-    for (int i = 0; i < 4; i++) random_blocks[i] = 12'(random_word());
-    random_faults();
-    u_ctrl.latency = '{random_range(0, 30), random_range(0, 60), random_range(50, 600), random_range(0, 20)};
-    u_ctrl.jitter  = random_range(0, 5);
-    u_ctrl.ack_hold = random_range(0, 3);
-    for (int i = 0; i < 6; i++)
-      u_ctrl.set_fail(2'(random_range(0, 3)), random_blocks[random_range(0, 3)], 4'(random_word()));
-    set_irq_enable(1);
-
-    // First program with traffic over APB, then a reset at a random point
-    random_program(random_range(4, 7));
-    write_program(8'h00);
-    start_program();
-    delay = random_range(0, 9000);
+  task automatic random_reset();
+    int      kind;
+    int      delay;
+    int      irq;
+    realtime busy_fall;
+    bit      core, apb;
+    string   which;
+    delay = random_range(0, 5000);
     kind  = random_range(0, 2);
     core  = (kind != 0);
     apb   = (kind != 1);
@@ -732,6 +772,9 @@
       delay -= 60;
     end
     to_reset_point();
+    which = core ? (apb ? "both" : "core") : "APB";
+    $display("%s reset at core edge %0d, model %s at %02h", which, core_edge, model.state.name(),
+             model.pc);
     pulse_resets(core, apb, (random_range(0, 2) == 0) ? 40.0 + real'(random_range(0, 80)) : 40.0);
     if (apb) irq_enabled = 0;
 
@@ -755,18 +798,35 @@
       check_sequencer();
       clear_irq();
     end
-    check_results(4'hF, 1);
+  endtask
 
-    // Second program without a reset
-    set_irq_enable(1);
-    random_program(random_range(3, 5));
-    write_program(8'h00);
-    start_program();
-    while (model.running) random_reads(1);
-    wait_done();
-    check_sequencer();
-    clear_irq();
-    check_results(4'hF, 1);
+  task automatic test_random();
+    bit [7:0] base;
+    power_on();
+    for (int i = 0; i < 4; i++) random_blocks[i] = 12'(random_word());
+    random_faults();
+    u_ctrl.latency  = '{random_range(0, 30), random_range(0, 60), random_range(50, 600), random_range(0, 20)};
+    u_ctrl.jitter   = random_range(0, 5);
+    u_ctrl.ack_hold = random_range(0, 3);
+    for (int i = 0; i < 6; i++)
+      u_ctrl.set_fail(2'(random_range(0, 3)), random_blocks[random_range(0, 3)], 4'(random_word()));
+
+    // Two programs cut by a reset at a random point, then one that runs to its end
+    for (int round = 0; round < 3; round++) begin
+      set_irq_enable(1);
+      base = 8'(random_word());
+      random_program(base, random_range(3, 6));
+      write_program(base);
+      start_program(base);
+      if (round < 2) random_reset();
+      else begin
+        while (model.running) random_reads(1);
+        wait_done();
+        check_sequencer();
+        clear_irq();
+      end
+      check_results(4'hF, 1);
+    end
   endtask
 
   task automatic run_test();

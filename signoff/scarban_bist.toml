@@ -1,10 +1,17 @@
 include = ["signoff/scarban_bist.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
+# A flat block of about 40,000 cells, so every tool gets three times its usual time
+patience = 3
+
+# The flow's work folder; a run on another build passes -D work=NAME
+[vars]
+work = "flow"
+
 [files]
-synth = "build/flow/results/asap7/scarban_bist/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/scarban_bist/base/6_final.odb"
-gds = "build/flow/results/asap7/scarban_bist/base/6_final.gds"
+synth = "build/$work/results/asap7/scarban_bist/base/1_2_yosys.v"
+odb = "build/$work/results/asap7/scarban_bist/base/6_final.odb"
+gds = "build/$work/results/asap7/scarban_bist/base/6_final.gds"
 
 # Modes, functional first
 [[mode]]

@@ -3,7 +3,7 @@ SHELL := /bin/bash
 ROOT := $(CURDIR)
 SIGNOFF_CONFIG := signoff/scarban_bist.toml
 
-.PHONY: all bench function early ci picture place-gate place-gate-fault
+.PHONY: all bench function early ci picture place-gate place-gate-fault power-sources signoff
 
 all: place
 
@@ -48,3 +48,14 @@ include scripts/own.mk
 # Die-grid feed points for sign-off's IR-drop analysis (DR-13)
 power-sources:
 	FLOW_DB=$(FLOW_RESULTS)/3_place.odb OUT=signoff/power_sources.toml openroad -no_init -exit scripts/power_sources.tcl
+
+# Full rebuild and sign-off: synthesis to GDS, the project's own checks on the
+# final database, then every sign-off check. Own checks that miss do not stop
+# the sign-off run, but make still fails at the end.
+signoff: final
+	status=0; \
+	$(MAKE) own-checks OWN_DB=$(FLOW_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) clock-report || status=1; \
+	$(MAKE) route-report || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/scarban_bist || status=1; \
+	exit $$status

@@ -18,23 +18,55 @@ allocate stage closes without one.
      - reason
      - scheduled (ps)
      - measured at SS (ps)
-     - hold slack SS / FF (ps)
-   * - ``u_laneN/u_count/u_macro/clk`` (N = 0 to 3)
+     - worst input hold slack SS / FF (ps)
+   * - ``u_lane0/u_count/u_macro/clk``
      - count SRAM input hold, read path into allocate
      - -60
-     - -59.0, -57.4, -63.2, -62.2
-     - not yet measured
-   * - ``u_laneN/u_map/u_macro/clk`` (N = 0 to 3)
+     - -57.1
+     - 70.5 / 12.0
+   * - ``u_lane1/u_count/u_macro/clk``
+     - as above
+     - -60
+     - -56.6
+     - 67.0 / 8.9
+   * - ``u_lane2/u_count/u_macro/clk``
+     - as above
+     - -60
+     - -58.0
+     - 61.7 / 7.4
+   * - ``u_lane3/u_count/u_macro/clk``
+     - as above
+     - -60
+     - -63.0
+     - 81.2 / 19.4
+   * - ``u_lane0/u_map/u_macro/clk``
      - map SRAM input hold, APB read path
      - -60
-     - -56.9, -59.2, -59.0, -56.3
-     - not yet measured
+     - -55.7
+     - 107.0 / 29.2
+   * - ``u_lane1/u_map/u_macro/clk``
+     - as above
+     - -60
+     - -55.4
+     - 92.1 / 22.1
+   * - ``u_lane2/u_map/u_macro/clk``
+     - as above
+     - -60
+     - -52.1
+     - 81.5 / 17.1
+   * - ``u_lane3/u_map/u_macro/clk``
+     - as above
+     - -60
+     - -59.4
+     - 120.5 / 36.2
    * - ``u_ucode/u_macro/clk``
      - microcode SRAM input hold, instruction fetch path
      - -60
-     - -61.1
-     - not yet measured
+     - -57.2
+     - 65.6 / 12.5
 
-The measured offsets are from the clock report of the tree in run p2 (``4_cts.odb``), with placement
-parasitics. In that run the register insertion was 291.6 ps and the register skew 31.6 ps. The figures
-in the extracted tree replace these once the routed design has been extracted.
+The measured offsets are from ``flow/clock_report.tcl`` on the routed database of run p2
+(``6_final.odb``) with the flow's extracted parasitics at SS. In that tree the register insertion is
+273.3 ps (limit 350) and the register skew 33.7 ps (limit 80). The hold slacks are the worst over each
+macro's input pins, from ``scripts/sram_hold.tcl``, one OpenSTA session per corner on the same database and parasitics, with the
+func constraints. The SRAMs have only a typical timing view, so the slacks at their pins are estimates.

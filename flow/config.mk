@@ -43,6 +43,32 @@ export PRE_IO_PLACEMENT_TCL          = $(PROJECT_ROOT)/flow/pins.tcl
 export IO_PLACER_H                   = M4
 export IO_PLACER_V                   = M5 M3
 
+# Clock tree
+# From here on timing is repaired at SS and FF together. ORFS reads CORNERS in
+# every OpenROAD stage, so a rerun of floorplan or placement loads both too.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# SLVT tree buffers took the core_clk insertion at SS from 329 ps to 289 ps.
+export CTS_BUF_LIST   = BUFx12f_ASAP7_75t_SL
+export PRE_CTS_TCL    = $(PROJECT_ROOT)/flow/cts.tcl
+
+# Repair after the tree
+# The stock repair runs before the port budgets know the tree, so it is
+# skipped, and post_cts.tcl reads the project's SDC again and repairs.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/post_cts.tcl
+export PROJECT_SDC_FILE       = $(SDC_FILE)
+export HOLD_SLACK_MARGIN      = 10
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Fill
+# The platform adds fill and decap cells of every Vt to the list, after this
+# file is read, so our list is an override. Decap cells are LVT only, to keep
+# SLVT leakage out of the fill. Gaps between SLVT cells still need SLVT
+# fillers, or filler_placement stops (DPL-0050).
+override FILL_CELLS = $(addsuffix L,$(FILL_CELLS_T)) FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
+export FILL_CELLS

@@ -27,7 +27,8 @@ FLOW_LATER_cts       = cts route finish
 FLOW_LATER_route     = route finish
 FLOW_LATER_final     = finish
 
-.PHONY: $(FLOW_STAGES) $(addprefix redo-,$(FLOW_STAGES)) cell-count check-floorplan check-floorplan-fault place-report
+.PHONY: $(FLOW_STAGES) $(addprefix redo-,$(FLOW_STAGES)) cell-count check-floorplan check-floorplan-fault place-report \
+	clock-report clock-report-fault route-report eco eco-report
 
 # Stages
 $(FLOW_STAGES):
@@ -69,3 +70,50 @@ place-report:
 	  openroad -no_init -exit flow/place_report.tcl 2>&1 | tee $(FLOW_REPORTS)/place_func.rpt
 	FLOW_DB=$(FLOW_RESULTS)/3_place.odb FLOW_MODE=shift \
 	  openroad -no_init -exit flow/place_report.tcl 2>&1 | tee $(FLOW_REPORTS)/place_shift.rpt
+
+# Clock arrivals after the tree at SS, with the plan's limits
+clock-report:
+	mkdir -p $(FLOW_REPORTS)
+	FLOW_DB=$(FLOW_RESULTS)/4_cts.odb FLOW_REPORT=$(FLOW_REPORTS)/4_clock_tree.rpt \
+	  openroad -no_init -exit flow/clock_report.tcl
+
+# The microcode SRAM's clock pin is moved onto the tree's root in a copy of
+# the database. The report must fail on its offset.
+clock-report-fault:
+	mkdir -p $(FLOW_WORK)/fault
+	echo 'read_db $(FLOW_RESULTS)/4_cts.odb; set pin [[[ord::get_db_block] findInst {u_ucode\/u_macro}] findITerm clk]; \
+	  $$pin disconnect; $$pin connect [[ord::get_db_block] findNet core_clock]; write_db $(FLOW_WORK)/fault/root_sram.odb' \
+	  > $(FLOW_WORK)/fault/root_sram.tcl
+	openroad -no_init -exit $(FLOW_WORK)/fault/root_sram.tcl
+	if FLOW_DB=$(FLOW_WORK)/fault/root_sram.odb FLOW_REPORT=$(FLOW_WORK)/fault/clock_tree.rpt \
+	  openroad -no_init -exit flow/clock_report.tcl > $(FLOW_WORK)/fault/clock_report.log 2>&1; \
+	  then cat $(FLOW_WORK)/fault/clock_report.log; echo "clock_report passed an SRAM on the root"; exit 1; fi
+	cat $(FLOW_WORK)/fault/clock_tree.rpt
+	grep -q '^FAIL  u_ucode/u_macro/clk offset' $(FLOW_WORK)/fault/clock_tree.rpt
+
+# Routed figures at SS and FF in both modes, one openroad session each, from
+# the block's SPEF and the router's own marker report
+routed_figures = set -e; for mode in func shift; do for corner in slow fast; do \
+	  FLOW_DB=$(FLOW_RESULTS)/$(1).odb FLOW_SPEF=$(FLOW_RESULTS)/$(1).spef FLOW_DRC=$(FLOW_REPORTS)/$(2) \
+	  FLOW_MODE=$$mode FLOW_CORNER=$$corner openroad -no_init -exit flow/route_report.tcl \
+	  > $(FLOW_REPORTS)/$(1)_$${mode}_$$corner.rpt; \
+	  sed -n '/^Block/,/^$$/p' $(FLOW_REPORTS)/$(1)_$${mode}_$$corner.rpt; done; done
+
+route-report:
+	$(call routed_figures,6_final,5_route_drc.rpt)
+
+# ECO round on the routed block
+# eco.tcl repairs and reroutes 6_final.odb and writes the result as the fill
+# stage of an ORFS variant, whose final report and GDS steps then run as for
+# the base flow. The variant's results are copied beside 6_final as 7_eco.
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/scarban_bist/eco
+
+eco:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco \
+	  ECO_RESULTS_DIR=$(abspath $(ECO_RESULTS))
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	for suffix in odb gds spef sdc v; do cp $(ECO_RESULTS)/6_final.$$suffix $(FLOW_RESULTS)/7_eco.$$suffix; done
+
+eco-report:
+	$(call routed_figures,7_eco,7_eco_drc.rpt)

@@ -28,3 +28,13 @@ typical-only timing view are estimates.
      - not routed
      - 5,395
      - `p1_place.rst <p1_place.rst>`_
+   * - p2
+     - 3ba2ebc with the tree and routing settings of this commit
+     - routed, whole sign-off run (FAIL)
+     - +278.6
+     - 0
+     - -0.6 (FF)
+     - 0
+     - 4
+     - 5,738
+     - `p2_signoff.rst <p2_signoff.rst>`_

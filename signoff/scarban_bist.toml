@@ -80,3 +80,8 @@ reason = "lockup latches where a scan chain passes from the core tree to the APB
 [[fault]]
 patch = "tests/faults/page_gap.patch"
 fails = "bench"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot*"]
+reason = "registers are word aligned, so address bits 1 and 0 are ignored, and the completer does not decode PPROT"

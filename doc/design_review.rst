@@ -52,7 +52,7 @@ them.
      - The lane's gate stays open from page start to the result edge and during every clear.
      - Bench ``latency`` and ``repair`` with gating active in the RTL. Sign-off ``gatesim`` repeats the
        runs on both netlists.
-     - RTL passes; gate-level runs not yet made
+     - passes on RTL, and in sign-off ``gatesim`` on both netlists (run p2)
    * - DR-5
      - serious
      - An APB microcode read during a stall replaces the SRAM output that the sequencer executes.
@@ -68,7 +68,8 @@ them.
      - Bench ``resets``: registers far from their reset values, then each reset alone and both together
        at 40 ns with the lanes idle, and reset values read back. Sign-off ``gatesim`` from random starts.
        The four-state simulation from all flip-flops unknown.
-     - RTL passes; gate-level and four-state runs not yet made
+     - passes on RTL, in ``gatesim`` (run p2), and in ``make four-state`` on the placed and post-tree
+       netlists
    * - DR-7
      - serious
      - A count SRAM and a map SRAM side by side do not fit a lane's slice, and stacked with 15 um between
@@ -77,7 +78,7 @@ them.
        1 and 2, and macros abut, lie flush or keep 15 um.
      - ``scripts/check_floorplan.tcl`` in CI, ``signoff run --early`` on the placed database for taps,
        and utilization on the final layout.
-     - placed design passes; final layout not yet made
+     - passes (57.8% on the final layout of run p2)
    * - DR-8
      - minor
      - The port table had no APB clock pin.
@@ -91,7 +92,7 @@ them.
      - ``page_cycles`` is the last strobe's edge minus the first's, plus one.
      - Bench ``workload`` and the locked goal on ``bench_max_page_cycles``. The fault
        ``tests/faults/page_gap.patch`` adds a one-cycle gap and must fail the goal.
-     - workload passes; the fault runs in a whole sign-off run
+     - passes, and the fault is caught (``faults`` in run p2)
    * - DR-10
      - minor
      - The compare-in-capture fallback was given about 500 ps, where setup, early derate, port-register
@@ -114,14 +115,14 @@ them.
        rescue the allocate stage.
      - The allocate stage closes without offsets. Offsets only move slack within a loop.
      - Placed timing of the allocate endpoints at SS, and the skew-schedule script on the extracted tree.
-     - placed timing passes; tree not yet built
+     - passes: +278.6 ps at SS after routing, with no loop-register offset (run p2)
    * - DR-13
      - minor
      - IR drop cannot be judged without the die grid's feed points.
      - The analysis feeds the grid only at M8 die-grid straps, one VDD and one VSS every 20 um, landing on
        the M7 straps.
-     - Sign-off ``ir`` with those ``power.sources``.
-     - not yet run
+     - Sign-off ``ir`` with those ``power.sources`` (``signoff/power_sources.toml``).
+     - passes, 1.94% (run p2)
    * - DR-14
      - serious
      - The page-buffer port has no start signal. A core reset after 500 strobes of a page returns the
@@ -157,8 +158,10 @@ them.
        can cut a pulse short.
      - The interface specification requires capture on the functional clocks, with all clocks held low
        while ``scan_mode`` and ``scan_en`` change.
-     - The scan shift simulation on the final netlist, with a capture pulse under that clock control.
-     - not yet built
+     - ``make scan-shift``: after the chains are loaded, all clocks are held low while ``scan_en`` and
+       ``scan_mode`` fall, one ``core_clk`` pulse is applied, and the chains are shifted out. The core
+       reset synchronizer must have captured, and no APB-tree flip-flop may change.
+     - passes on the placed and post-tree netlists; the final netlist is run by ``make signoff``
 
 One finding of the first review was not taken. It held that sign-off reads only a ``FIGURE cycles`` line,
 so the goals on ``page_cycles`` and ``map_latency`` could not be judged. The bench check records every

@@ -56,10 +56,10 @@ proc on_grid {value origin step} {
 # slices, lanes 2 and 3 face west at the east end, so lanes 0 and 3 lie flush
 # with the core's side edges and the centre stays free for the microcode SRAM.
 # The map SRAM abuts the top of its count SRAM, aligned on the side away
-# from the pins. It is flipped upside down, because its first pin (rd_out[0])
-# lies 48 nm above its south edge, and a wire leaving that pin on M4 broke the
-# spacing to the count SRAM's obstruction (run p2). Flipped, the pin nearest
-# the count SRAM is clk, 120 nm above the boundary.
+# from the pins. Its rd_out[0] pin lies 48 nm above the abutment, and the M4
+# wire that leaves it breaks the spacing to the count SRAM (4 markers in run
+# p2). Flipping the map upside down left the router unable to reach its pins
+# (run p3), so the marker is still open.
 set south_band 34.56
 lassign [macro_size [dict get $sram count0]] count_width count_height
 lassign [macro_size [dict get $sram map0]] map_width map_height
@@ -69,12 +69,10 @@ puts "Macro placement"
 foreach plane {0 1 2 3} {
   if {$plane < 2} {
     set orient MY
-    set map_orient R180
     set count_x [expr {$core_x0 + $plane * $slice}]
     set map_x $count_x
   } else {
     set orient R0
-    set map_orient MX
     set count_x [expr {$core_x0 + ($plane + 1) * $slice - $count_width}]
     set map_x [expr {$count_x + $count_width - $map_width}]
   }
@@ -84,7 +82,7 @@ foreach plane {0 1 2 3} {
     set map_x [expr {$map_x + $shift}]
   }
   place_sram [dict get $sram count$plane] $count_x $count_y $orient
-  place_sram [dict get $sram map$plane] $map_x $map_y $map_orient
+  place_sram [dict get $sram map$plane] $map_x $map_y $orient
 }
 
 # Microcode SRAM

@@ -38,3 +38,13 @@ typical-only timing view are estimates.
      - 4
      - 5,738
      - `p2_signoff.rst <p2_signoff.rst>`_
+   * - p3
+     - 7a6357b
+     - global route; detailed routing stopped (DRT-0255)
+     - not timed
+     -
+     -
+     - 0
+     - not routed
+     -
+     - `p3_map_flip.rst <p3_map_flip.rst>`_

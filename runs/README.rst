@@ -1,7 +1,8 @@
 Runs
 ====
 
-Every run that decided something, in order. Slack is at the SS corner in func mode unless a record says
+Every run that decided something, in order. ``signoff.csv`` holds the main figures of run p2b, written
+by ``signoff run --record``, against which the sign-off check ``record`` holds later runs. Slack is at the SS corner in func mode unless a record says
 otherwise. Placement slack is with ideal clocks and placement parasitics. Figures that rest on the SRAMs'
 typical-only timing view are estimates.
 
@@ -48,3 +49,13 @@ typical-only timing view are estimates.
      - not routed
      -
      - `p3_map_flip.rst <p3_map_flip.rst>`_
+   * - p2b
+     - f001e41, layout of p2
+     - whole sign-off run again, with ``--record`` (OPEN)
+     - +278.6
+     - 0
+     - -0.6 (FF)
+     - 0
+     - 4
+     - 5,738
+     - `p2_signoff.rst <p2_signoff.rst>`_

@@ -61,3 +61,10 @@ simulation, crossings, coverage (99.7% of lines, 98.7% of branches) and mutants 
 passed.
 
 Not done in this run: the ECO stage on the routed database, and the hand-off views.
+
+Second run (p2b). With the unread APB bits listed under ``[[allow]]`` and the three remaining misses in
+``signoff/pending``, the same layout gave::
+
+    SIGNOFF OPEN scarban_bist (not signed off): 26 passed; open: routing, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, record
+
+and its figures were recorded in ``runs/signoff.csv``.

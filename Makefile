@@ -7,12 +7,12 @@ SIGNOFF_CONFIG := signoff/scarban_bist.toml
 
 all: place
 
-# Bench, design rules, the locked goals and mutants on the RTL
+# Bench, design rules, the locked goals, coverage and mutants on the RTL
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,goals --out build/signoff/bench
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,goals,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,goals,coverage,mutants --out build/signoff/function
 
 include flow/flow.mk
 

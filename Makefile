@@ -59,3 +59,7 @@ signoff: final
 	$(MAKE) route-report || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/scarban_bist || status=1; \
 	exit $$status
+
+# Layout picture of the routed design, for runs/
+picture-final:
+	klayout -zz -rd def=$(FLOW_RESULTS)/6_final.def -rd png=runs/final.png -r scripts/layout_picture.py

@@ -68,3 +68,5 @@ Second run (p2b). With the unread APB bits listed under ``[[allow]]`` and the th
     SIGNOFF OPEN scarban_bist (not signed off): 26 passed; open: routing, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, record
 
 and its figures were recorded in ``runs/signoff.csv``.
+
+.. image:: final.png

@@ -15,7 +15,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # Parasitics
 # The platform has one set of extraction rules, so the same SPEF serves both
-# corners. Nets that repair adds or splits are estimated.
+# corners.
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
@@ -53,12 +53,12 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Repair, setup first
-# Pin swaps are left out, since they change a net's pins without a trace in
-# the cell list.
-set repair_args [list -skip_pin_swap -verbose]
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$repair_args
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$repair_args
+# Repair: design rules, setup, hold
+# With extracted wires a few pins came out just over the FF slew limit
+# (320 ps), so slew and load are repaired with 5% to spare.
+repair_design -slew_margin 5 -cap_margin 5 -verbose
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Legalization
 # Cells that repair left alone are locked, so that only new and resized
@@ -112,12 +112,28 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets touched, $destroyed of them still had wires"
 
+# SRAM nets
+# The routed database keeps no pin access for the SRAMs, and the router stops
+# on the first SRAM pin that it meets in a net it rips up (DRT-1231, pin
+# without access point), even on a net that repair left alone. Every net on
+# an SRAM pin is therefore routed again, which gives its pins access first.
+set sram_nets 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr sram_nets
+    }
+  }
+}
+puts "eco: wires of $sram_nets nets on SRAM pins removed"
+
 # Incremental routing
-# The routed database keeps no pin access points for the SRAMs, and the
-# router then stops on an SRAM pin (DRT-1231) once it rips up a net nearby,
-# even one that repair left alone. Pin access is computed afresh first.
 global_route -end_incremental
-pin_access
 detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
 
 # Fill and supplies

@@ -95,8 +95,8 @@ clock-report-fault:
 # the block's SPEF and the router's own marker report
 routed_figures = set -e; for mode in func shift; do for corner in slow fast; do \
 	  FLOW_DB=$(FLOW_RESULTS)/$(1).odb FLOW_SPEF=$(FLOW_RESULTS)/$(1).spef FLOW_DRC=$(FLOW_REPORTS)/$(2) \
-	  FLOW_MODE=$$mode FLOW_CORNER=$$corner openroad -no_init -exit flow/route_report.tcl \
-	  > $(FLOW_REPORTS)/$(1)_$${mode}_$$corner.rpt; \
+	  FLOW_MODE=$$mode FLOW_CORNER=$$corner FLOW_SDC_COPY=$(FLOW_REPORTS)/$(1)_$${mode}_$$corner.sdc \
+	  openroad -no_init -exit flow/route_report.tcl > $(FLOW_REPORTS)/$(1)_$${mode}_$$corner.rpt; \
 	  sed -n '/^Block/,/^$$/p' $(FLOW_REPORTS)/$(1)_$${mode}_$$corner.rpt; done; done
 
 route-report:

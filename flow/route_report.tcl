@@ -11,8 +11,29 @@ foreach macro {fakeram7_256x32 fakeram_256x64 fakeram7_64x28} {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
 read_db $::env(FLOW_DB)
+
+# Constraints
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in
+# shift mode every gated register would go untimed and the port budgets would
+# count from the ungated registers alone. A run-time copy of shift.sdc holds
+# the scan flops' SE pins at 1 instead of the scan_en port.
+set sdc constraints/$::env(FLOW_MODE).sdc
+if {$::env(FLOW_MODE) eq "shift"} {
+  set port_case {set_case_analysis 1 [get_ports scan_en]}
+  set flop_case {set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == SE"]}
+  set file [open $sdc]
+  set text [read $file]
+  close $file
+  if {[string first $port_case $text] < 0} {
+    error "route_report: $sdc no longer holds scan_en by '$port_case'"
+  }
+  set sdc $::env(FLOW_SDC_COPY)
+  set file [open $sdc w]
+  puts -nonewline $file [string map [list $port_case $flop_case] $text]
+  close $file
+}
 set ::clock_tree_built 1
-read_sdc constraints/$::env(FLOW_MODE).sdc
+read_sdc $sdc
 source $platform/setRC.tcl
 
 # Parasitics
@@ -82,6 +103,9 @@ set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
 
 puts "Block [file tail $::env(FLOW_DB)], $::env(FLOW_MODE) mode at $corner_tag, parasitics from $parasitics"
+if {$::env(FLOW_MODE) eq "shift"} {
+  puts "  scan_en held at the scan flops' SE pins, so that gated registers are timed"
+}
 puts [format "  %-28s %10.1f ps" "setup WNS" $setup_wns]
 puts [format "  %-28s %10.1f ps" "setup TNS" $setup_tns]
 puts [format "  %-28s %10.1f ps" "hold WNS" $hold_wns]

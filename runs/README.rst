@@ -59,3 +59,13 @@ typical-only timing view are estimates.
      - 4
      - 5,738
      - `p2_signoff.rst <p2_signoff.rst>`_
+   * - p4
+     - ECO on p2's layout (``flow/eco.tcl``)
+     - routed, ECO round, whole sign-off run
+     - +279.0
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 4
+     - 5,750
+     - `p4_eco.rst <p4_eco.rst>`_

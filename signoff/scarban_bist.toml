@@ -4,14 +4,16 @@ design = "design.json"
 # A flat block of about 40,000 cells, so every tool gets three times its usual time
 patience = 3
 
-# The flow's work folder; a run on another build passes -D work=NAME
+# The flow's work folder and final stage; a run on another build or on the
+# ECO's database passes -D work=NAME or -D final=7_eco
 [vars]
 work = "flow"
+final = "6_final"
 
 [files]
 synth = "build/$work/results/asap7/scarban_bist/base/1_2_yosys.v"
-odb = "build/$work/results/asap7/scarban_bist/base/6_final.odb"
-gds = "build/$work/results/asap7/scarban_bist/base/6_final.gds"
+odb = "build/$work/results/asap7/scarban_bist/base/$final.odb"
+gds = "build/$work/results/asap7/scarban_bist/base/$final.gds"
 
 # Modes, functional first
 [[mode]]

@@ -1,0 +1,35 @@
+p4: ECO round on the routed database of p2
+===========================================
+
+``make eco FLOW_WORK=build/pnr`` ran ``flow/eco.tcl`` on p2's ``6_final.odb``: timing repair at SS and FF,
+detailed placement of the changed cells, incremental global routing and detailed routing of the touched
+nets, fill, and the final report and GDS as the ORFS variant ``eco``, copied beside 6_final as 7_eco.
+``signoff run signoff/scarban_bist.toml -D work=pnr -D final=7_eco`` then judged the result.
+
+The round added 227 hold buffers (3,660 in all, 4.6% of cell area) and closed the hold miss of p2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - p2
+     - p4
+   * - setup WNS at SS, func (flow's SPEF)
+     - +278.6 ps
+     - +279.0 ps
+   * - hold WNS at FF, func and shift
+     - -0.6 ps
+     - +6.5 ps
+   * - router markers
+     - 4
+     - 4
+   * - pins over the slew limit at FF
+     - 2
+     - 2
+   * - cell area
+     - 5,738 um2
+     - 5,750 um2
+
+The four M4 markers at the map SRAMs stay, since the round reroutes only touched nets. The two pins
+0.2 ps over the 320 ps slew limit at FF were not touched by the repair either. Sign-off gave ``slack``
+as passed, with ``routing`` and ``electrical`` open in ``signoff/pending``.

@@ -31,5 +31,11 @@ The round added 227 hold buffers (3,660 in all, 4.6% of cell area) and closed th
      - 5,750 um2
 
 The four M4 markers at the map SRAMs stay, since the round reroutes only touched nets. The two pins
-0.2 ps over the 320 ps slew limit at FF were not touched by the repair either. Sign-off gave ``slack``
-as passed, with ``routing`` and ``electrical`` open in ``signoff/pending``.
+0.2 ps over the 320 ps slew limit at FF were not touched by the repair either. The run still had p2's
+pending list, so its only failure is the slack row under which nothing failed any more::
+
+    fail pending/*: nothing fails under the pending row scarban_bist:slack: remove the row
+    SIGNOFF FAIL scarban_bist (not signed off): 27 passed; failed: slack; open: routing, electrical; not applicable: frozen, antenna, rebuilt, levels
+
+The row was removed in the same commit as this record, which leaves ``routing`` and ``electrical`` open.
+The ``record`` check passed against ``runs/signoff.csv`` of run p2b (17 of 17 figures within 2%).

@@ -49,17 +49,22 @@ include scripts/own.mk
 power-sources:
 	FLOW_DB=$(FLOW_RESULTS)/3_place.odb OUT=signoff/power_sources.toml openroad -no_init -exit scripts/power_sources.tcl
 
-# Full rebuild and sign-off: synthesis to GDS, the project's own checks on the
-# final database, then every sign-off check. Own checks that miss do not stop
-# the sign-off run, but make still fails at the end.
+# Full rebuild and sign-off: synthesis to GDS, the ECO round on the routed
+# database (7_eco, the released layout), the project's own checks on it, then
+# every sign-off check. Own checks that miss do not stop the sign-off run,
+# but make still fails at the end.
 signoff: final
+	$(MAKE) eco
 	status=0; \
-	$(MAKE) own-checks OWN_DB=$(FLOW_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) own-checks OWN_DB=$(FLOW_RESULTS)/7_eco.odb || status=1; \
+	$(MAKE) check-floorplan FLOORPLAN_DB=$(FLOW_RESULTS)/7_eco.odb || status=1; \
 	$(MAKE) clock-report || status=1; \
+	$(MAKE) clock-report-final || status=1; \
 	$(MAKE) route-report || status=1; \
+	$(MAKE) eco-report || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/scarban_bist || status=1; \
 	exit $$status
 
 # Layout picture of the routed design, for runs/
 picture-final:
-	klayout -zz -rd def=$(FLOW_RESULTS)/6_final.def -rd png=runs/final.png -r scripts/layout_picture.py
+	klayout -zz -rd def=$(FLOW_RESULTS)/7_eco.def -rd png=runs/final.png -r scripts/layout_picture.py

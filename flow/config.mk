@@ -28,7 +28,11 @@ export ADDER_MAP_FILE          =
 
 # Floorplan
 # ORFS draws a first outline from these, and floorplan.tcl draws the real one
-# from the same utilization and height-to-width ratio after the scan swap.
+# at the same utilization and height-to-width ratio. The outline is frozen
+# with the RTL: FINAL_CELL_AREA is the standard-cell area of the first full
+# pass as routed (run p4, 5,750.4 um2, fillers left out), and the SRAMs add
+# 3,511.2 um2.
+export FINAL_CELL_AREA     = 5750.4
 export CORE_UTILIZATION    = 56
 export CORE_ASPECT_RATIO   = 0.6667
 export CORE_MARGIN         = 2.16
@@ -49,6 +53,8 @@ export IO_PLACER_V                   = M5 M3
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# Read only by 'make views', which writes the typical timing model alone
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # SLVT tree buffers took the core_clk insertion at SS from 329 ps to 289 ps.
 export CTS_BUF_LIST   = BUFx12f_ASAP7_75t_SL
 export PRE_CTS_TCL    = $(PROJECT_ROOT)/flow/cts.tcl

@@ -54,9 +54,11 @@ foreach inst [$block getInsts] {
 }
 
 # Repair: design rules, setup, hold
-# With extracted wires a few pins came out just over the FF slew limit
-# (320 ps), so slew and load are repaired with 5% to spare.
-repair_design -slew_margin 5 -cap_margin 5 -verbose
+# With extracted wires two pins came out 0.2 ps over the FF slew limit
+# (320 ps) at sign-off in run p4, after a round with 5% to spare: the flow
+# reads those pins at least 5% lower than sign-off does. Slew is therefore
+# repaired with 10% to spare, load with 5%.
+repair_design -slew_margin 10 -cap_margin 5 -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 

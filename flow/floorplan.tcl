@@ -1,4 +1,4 @@
-# Scan swap, then the outline from the swapped netlist
+# Scan swap, then the outline frozen with the RTL
 
 source $::env(PROJECT_ROOT)/flow/scan_replace.tcl
 
@@ -18,11 +18,16 @@ foreach inst [$block getInsts] {
 }
 
 # Core size
-# The height is a whole number of 2.16 um steps (8 rows, 45 M4 tracks), so rows,
-# tracks and SRAM pins all line up with the north edge. The width follows at 3:2.
+# The outline was frozen with the RTL: it is sized from the routed cell area
+# of the first full pass (FINAL_CELL_AREA, set in config.mk) and the SRAMs
+# of this netlist, not from the swapped netlist above, which is reported
+# beside it. The height is a whole number of 2.16 um steps (8 rows, 45 M4
+# tracks), so rows, tracks and SRAM pins all line up with the north edge.
+# The width follows at 3:2.
+set final_cell_area $::env(FINAL_CELL_AREA)
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set aspect $::env(CORE_ASPECT_RATIO)
-set core_needed [expr {($cell_area + $macro_area) / $utilization}]
+set core_needed [expr {($final_cell_area + $macro_area) / $utilization}]
 set exact_width [expr {sqrt($core_needed / $aspect)}]
 set step 2.16
 set core_height [expr {$step * round($exact_width * $aspect / $step)}]
@@ -37,12 +42,13 @@ set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 
 puts "Outline"
-puts [format "  cells after the scan swap  %9.1f um2" $cell_area]
+puts [format "  cells after the scan swap  %9.1f um2 (not used)" $cell_area]
+puts [format "  cells, frozen final area   %9.1f um2" $final_cell_area]
 puts [format "  SRAM macros                %9.1f um2" $macro_area]
 puts [format "  core at %.0f%% utilization   %9.1f um2 (%.1f x %.1f um at %.4f)" \
   $::env(CORE_UTILIZATION) $core_needed $exact_width [expr {$exact_width * $aspect}] $aspect]
 puts [format "  core on 2.16 um steps      %9.1f um2 (%.2f x %.2f um, %.1f%% utilization)" \
-  $core_area $core_width $core_height [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+  $core_area $core_width $core_height [expr {100 * ($final_cell_area + $macro_area) / $core_area}]]
 puts [format "  die                        %9.1f um2 (%.2f x %.2f um)" \
   [expr {$die_width * $die_height}] $die_width $die_height]
 

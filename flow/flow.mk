@@ -28,7 +28,7 @@ FLOW_LATER_route     = route finish
 FLOW_LATER_final     = finish
 
 .PHONY: $(FLOW_STAGES) $(addprefix redo-,$(FLOW_STAGES)) cell-count check-floorplan check-floorplan-fault place-report \
-	clock-report clock-report-fault route-report eco eco-report
+	clock-report clock-report-final clock-report-fault route-report eco eco-report views
 
 # Stages
 $(FLOW_STAGES):
@@ -44,8 +44,11 @@ cell-count:
 	FLOW_DB=$(FLOW_RESULTS)/1_synth.odb openroad -no_init -exit flow/count_cells.tcl
 
 # Floorplan and scan targets
+# CI checks the placed database; make signoff passes the released one.
+FLOORPLAN_DB ?= $(FLOW_RESULTS)/3_place.odb
+
 check-floorplan:
-	FLOW_DB=$(FLOW_RESULTS)/3_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
+	FLOW_DB=$(FLOORPLAN_DB) openroad -no_init -exit scripts/check_floorplan.tcl
 
 # Moves the west count SRAM 4 um off the core edge in a copy of the placed DEF.
 # The check must fail on it, and on its keep-out item.
@@ -71,10 +74,16 @@ place-report:
 	FLOW_DB=$(FLOW_RESULTS)/3_place.odb FLOW_MODE=shift \
 	  openroad -no_init -exit flow/place_report.tcl 2>&1 | tee $(FLOW_REPORTS)/place_shift.rpt
 
-# Clock arrivals after the tree at SS, with the plan's limits
+# Clock arrivals after the tree at SS, with the plan's limits: on the tree
+# with estimated wires, and on the released layout with its SPEF
 clock-report:
 	mkdir -p $(FLOW_REPORTS)
 	FLOW_DB=$(FLOW_RESULTS)/4_cts.odb FLOW_REPORT=$(FLOW_REPORTS)/4_clock_tree.rpt \
+	  openroad -no_init -exit flow/clock_report.tcl
+
+clock-report-final:
+	mkdir -p $(FLOW_REPORTS)
+	FLOW_DB=$(FLOW_RESULTS)/7_eco.odb FLOW_SPEF=$(FLOW_RESULTS)/7_eco.spef FLOW_REPORT=$(FLOW_REPORTS)/7_clock_tree.rpt \
 	  openroad -no_init -exit flow/clock_report.tcl
 
 # The microcode SRAM's clock pin is moved onto the tree's root in a copy of
@@ -113,7 +122,30 @@ eco:
 	  ECO_RESULTS_DIR=$(abspath $(ECO_RESULTS))
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
-	for suffix in odb gds spef sdc v; do cp $(ECO_RESULTS)/6_final.$$suffix $(FLOW_RESULTS)/7_eco.$$suffix; done
+	for suffix in odb gds spef sdc v def; do cp $(ECO_RESULTS)/6_final.$$suffix $(FLOW_RESULTS)/7_eco.$$suffix; done
 
 eco-report:
 	$(call routed_figures,7_eco,7_eco_drc.rpt)
+
+# Hand-off views of the released block (7_eco)
+# Each timing model is written in a session of one corner (flow/views.tcl).
+# The SDC per mode is the project's own, which names ports and leaf pins
+# only. The platform has one set of extraction rules, so one SPEF serves
+# every corner.
+VIEWS_DIR = $(FLOW_WORK)/views
+
+views:
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)
+	set -e; for corner in slow typical fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner \
+	    VIEWS_DIR=$(abspath $(VIEWS_DIR)) PROJECT_SDC_FILE=$(CURDIR)/constraints/func.sdc; done
+	for suffix in gds v spef; do cp $(FLOW_RESULTS)/7_eco.$$suffix $(VIEWS_DIR)/scarban_bist.$$suffix; done
+	for mode in func shift; do cp constraints/$$mode.sdc $(VIEWS_DIR)/scarban_bist_$$mode.sdc; done
+	set -e; for view in scarban_bist.gds scarban_bist.lef scarban_bist.v scarban_bist.spef \
+	    scarban_bist_slow.lib scarban_bist_typical.lib scarban_bist_fast.lib scarban_bist_func.sdc scarban_bist_shift.sdc; do \
+	  test -s $(VIEWS_DIR)/$$view || { echo "views: $$view is missing or empty"; exit 1; }; done
+	set -e; for corner in slow typical fast; do \
+	  grep -q '^ *library *( *scarban_bist_'$$corner' *)' $(VIEWS_DIR)/scarban_bist_$$corner.lib || \
+	    { echo "views: scarban_bist_$$corner.lib has no library header"; exit 1; }; done
+	ls -l $(VIEWS_DIR)

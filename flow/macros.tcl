@@ -55,16 +55,17 @@ proc on_grid {value origin step} {
 # lane's logic. Lanes 0 and 1 are mirrored (pins east) at the west end of their
 # slices, lanes 2 and 3 face west at the east end, so lanes 0 and 3 lie flush
 # with the core's side edges and the centre stays free for the microcode SRAM.
-# The map SRAM abuts the top of its count SRAM, aligned on the side away
-# from the pins. Its rd_out[0] pin lies 48 nm above the abutment, and the M4
-# wire that leaves it breaks the spacing to the count SRAM (4 markers in run
-# p2). Flipping the map upside down left the router unable to reach its pins
-# (run p3), so the marker is still open.
+# The map SRAM sits on top of its count SRAM, aligned on the side away from
+# the pins, one M4 pitch (48 nm) above it. Its rd_out[0] pin lies 48 nm above
+# its own bottom edge, and with the two SRAMs abutted the M4 wire that leaves
+# it broke the spacing to the count SRAM (4 markers in run p2). Flipping the
+# map upside down left the router unable to reach its pins (run p3). With
+# the 48 nm gap, a trial route of the p2 netlist ended with no marker.
 set south_band 34.56
 lassign [macro_size [dict get $sram count0]] count_width count_height
 lassign [macro_size [dict get $sram map0]] map_width map_height
 set count_y [expr {$core_y0 + $south_band}]
-set map_y [expr {$count_y + $count_height}]
+set map_y [expr {$count_y + $count_height + 0.048}]
 puts "Macro placement"
 foreach plane {0 1 2 3} {
   if {$plane < 2} {

@@ -113,7 +113,9 @@ proc check_outline {} {
 
 # Macro keep-outs
 # Each SRAM abuts another, lies flush with a core edge, or keeps 15 um from
-# both, because rows shorter than that beside a macro get no tap.
+# both, because rows shorter than that beside a macro get no tap. Two SRAMs
+# closer than one row height (0.27 um) count as abutted, since no row fits
+# between them: the map SRAMs stand one M4 pitch above their count SRAMs.
 proc gaps {a b} {
   lassign $a ax0 ay0 ax1 ay1
   lassign $b bx0 by0 bx1 by1
@@ -123,6 +125,7 @@ proc gaps {a b} {
 proc check_keep_out {} {
   set block [ord::get_db_block]
   set tolerance 0.001
+  set row 0.27
   set clearance 15.0
   set macros {}
   foreach inst [$block getInsts] {
@@ -151,7 +154,7 @@ proc check_keep_out {} {
         continue
       }
       lassign [gaps [box_of $macro] [box_of $other]] dx dy
-      set abut [expr {(abs($dx) <= $tolerance && $dy < 0) || (abs($dy) <= $tolerance && $dx < 0)}]
+      set abut [expr {($dx > -$tolerance && $dx < $row && $dy < 0) || ($dy > -$tolerance && $dy < $row && $dx < 0)}]
       if {!$abut && max($dx, $dy) < $clearance} {
         lappend faults [format "%s and %s %.2f um apart" [plain_name $macro] [plain_name $other] [expr {max($dx, $dy)}]]
       }
@@ -160,7 +163,7 @@ proc check_keep_out {} {
   if {[llength $faults]} {
     report keep-out 0 [join $faults {; }]
   } else {
-    report keep-out 1 "[llength $macros] SRAMs abut, lie flush or keep 15 um"
+    report keep-out 1 "[llength $macros] SRAMs abut (within one row), lie flush or keep 15 um"
   }
 }
 

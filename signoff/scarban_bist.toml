@@ -4,11 +4,12 @@ design = "design.json"
 # A flat block of about 40,000 cells, so every tool gets three times its usual time
 patience = 3
 
-# The flow's work folder and final stage; a run on another build or on the
-# ECO's database passes -D work=NAME or -D final=7_eco
+# The flow's work folder and final stage: the ECO round's database is the
+# released layout. A run on another build or stage passes -D work=NAME or
+# -D final=6_final.
 [vars]
 work = "flow"
-final = "6_final"
+final = "7_eco"
 
 [files]
 synth = "build/$work/results/asap7/scarban_bist/base/1_2_yosys.v"

@@ -42,7 +42,7 @@ early:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
 
 # Continuous integration: bench and mutants, flow through placement, gates
-ci: function place place-gate place-gate-fault early check-floorplan check-floorplan-fault
+ci: function place place-gate place-gate-fault early check-floorplan check-floorplan-fault own-checks-fault
 include scripts/own.mk
 
 # Die-grid feed points for sign-off's IR-drop analysis (DR-13)
@@ -50,16 +50,19 @@ power-sources:
 	FLOW_DB=$(FLOW_RESULTS)/3_place.odb OUT=signoff/power_sources.toml openroad -no_init -exit scripts/power_sources.tcl
 
 # Full rebuild and sign-off: synthesis to GDS, the ECO round on the routed
-# database (7_eco, the released layout), the project's own checks on it, then
-# every sign-off check. Own checks that miss do not stop the sign-off run,
-# but make still fails at the end.
+# database (7_eco, the released layout), the project's own checks on it, each
+# also on its damaged copy where it must fail, then every sign-off check. Own
+# checks that miss do not stop the sign-off run, but make still fails at the
+# end.
 signoff: final
 	$(MAKE) eco
 	status=0; \
 	$(MAKE) own-checks OWN_DB=$(FLOW_RESULTS)/7_eco.odb || status=1; \
+	$(MAKE) own-checks-fault OWN_DB=$(FLOW_RESULTS)/7_eco.odb || status=1; \
 	$(MAKE) check-floorplan FLOORPLAN_DB=$(FLOW_RESULTS)/7_eco.odb || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) clock-report-final || status=1; \
+	$(MAKE) clock-report-fault || status=1; \
 	$(MAKE) route-report || status=1; \
 	$(MAKE) eco-report || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/scarban_bist || status=1; \

@@ -54,8 +54,37 @@ one ``core_clk`` period.
 Hand-off views
 --------------
 
-The hand-off set is the GDS, a LEF abstract, Liberty at each corner, the netlist, SPEF and the SDC of
-each mode. Each Liberty view must be written in a session with only its own corner loaded, so that the
-fast view does not take the slow corner's delays. The ``views`` target that writes them is not built
-yet. The SRAM timing is from the kit's typical-only view, so every figure that includes an SRAM path is
-an estimate.
+``make views`` writes the hand-off set of the released layout (``7_eco``, the database after the ECO
+round) into ``build/flow/views``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - how it is written
+   * - layout
+     - ``scarban_bist.gds``
+     - the flow's merged GDS of the released layout
+   * - abstract
+     - ``scarban_bist.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``, in the slow corner's session
+   * - timing, one a corner
+     - ``scarban_bist_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - ``write_timing_model`` in a session with only that corner's libraries loaded, from the functional
+       SDC without ``set_driving_cell`` (the copy used is written beside it as
+       ``scarban_bist_model_CORNER.sdc``), propagated clocks, source latency zero
+   * - netlist
+     - ``scarban_bist.v``
+     - the flow's netlist of the released layout
+   * - parasitics
+     - ``scarban_bist.spef``
+     - the flow's extraction; the kit has one set of extraction rules, so one SPEF serves every corner
+   * - constraints, one a mode
+     - ``scarban_bist_func.sdc``, ``scarban_bist_shift.sdc``
+     - the project's mode SDC, which names ports and leaf pins only
+
+Each timing model is written in a session of its own corner, since with several corners loaded the fast
+view takes the slow corner's clock-to-output and hides hold misses at the die level. The models are
+written without the port driving cell, which would otherwise be counted into every arc. The SRAM
+timing is from the kit's typical-only view, so every figure that includes an SRAM path is an estimate.

@@ -261,8 +261,16 @@ about 0.1 um2) and 3,511 um2 of SRAM. At 56% utilization, cells and macros over 
 outline from the synthesized area after the scan swap at the same utilization, with the height rounded
 to whole 2.16 um steps (eight rows, 45 M4 tracks) so that rows, tracks and SRAM pins line up with the
 north edge. In run p1 that gave 5,367.5 um2 of cells and 3,511.2 um2 of SRAM, 15,855 um2 at 56%, and a
-core of 155.52 x 103.68 um (55.1%) in a die of 162.00 x 108.00 um. The outline is fixed at RTL freeze
-from the measured area.
+core of 155.52 x 103.68 um (55.1%) in a die of 162.00 x 108.00 um.
+
+The outline was fixed at RTL freeze from the first full pass's final area. Run p4 routed 5,750.4 um2 of
+standard cells (41,243 cells, fillers left out) beside the 3,511.2 um2 of SRAM, 9,261.6 um2 in all. At
+56% that needs 16,538.6 um2, 157.51 x 105.01 um at 3:2. Rounded to whole 2.16 um steps, the height is 49
+steps, 105.84 um, and the width 158.76 um (2,940 sites), so the core is 16,803.2 um2, 55.1% of it taken
+by that final area. With the margins of 2.16 um north and south and 3.24 um east and west, the die is
+165.24 x 110.16 um, 18,202.8 um2, long side south. ``flow/floorplan.tcl`` computes this outline from
+``FINAL_CELL_AREA`` in ``flow/config.mk`` and the SRAMs of the netlist, and prints it with the swapped
+netlist's own area beside it.
 
 .. list-table::
    :header-rows: 1

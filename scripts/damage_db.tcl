@@ -73,8 +73,23 @@ switch $::env(OWN_DAMAGE) {
     }
     puts "damage_db: $swapped cells swapped from LVT to SLVT"
   }
+  hold {
+    # 4,000 unconnected BUFx12f cells named as repair_timing names its hold
+    # buffers, about 1,050 um2: over 8% of the cell area at any stage, also
+    # before hold repair has added a buffer of its own
+    set big [$db findMaster BUFx12f_ASAP7_75t_L]
+    if {$big eq "NULL"} {
+      error "damage_db: no BUFx12f_ASAP7_75t_L in the libraries"
+    }
+    for {set index 0} {$index < 4000} {incr index} {
+      if {[odb::dbInst_create $block $big hold[expr {900000 + $index}]] eq "NULL"} {
+        error "damage_db: could not add hold[expr {900000 + $index}]"
+      }
+    }
+    puts "damage_db: 4000 BUFx12f hold buffers added"
+  }
   default {
-    error "damage_db: OWN_DAMAGE must be scan, reset or slvt"
+    error "damage_db: OWN_DAMAGE must be scan, reset, slvt or hold"
   }
 }
 

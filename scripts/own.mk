@@ -82,7 +82,8 @@ four-state-fault: own-models
 vt-hold:
 	OWN_DB=$(OWN_DB) openroad -no_init -exit scripts/vt_hold.tcl
 
-# Every second LVT cell swapped to SLVT in a copy of the database
+# Every second LVT cell swapped to SLVT in one copy of the database, and
+# 4,000 BUFx12f hold buffers added to another
 vt-hold-fault:
 	mkdir -p $(OWN_WORK)/fault_slvt
 	OWN_DB=$(OWN_DB) OWN_DAMAGE=slvt OWN_DAMAGED=$(OWN_WORK)/fault_slvt/damaged.odb \
@@ -92,3 +93,11 @@ vt-hold-fault:
 	  then cat $(OWN_WORK)/fault_slvt/vt_hold.log; echo "vt_hold passed an SLVT share over the limit"; exit 1; fi
 	cat $(OWN_WORK)/fault_slvt/vt_hold.log
 	grep -q '^FAIL  SLVT share' $(OWN_WORK)/fault_slvt/vt_hold.log
+	mkdir -p $(OWN_WORK)/fault_hold
+	OWN_DB=$(OWN_DB) OWN_DAMAGE=hold OWN_DAMAGED=$(OWN_WORK)/fault_hold/damaged.odb \
+	  openroad -no_init -exit scripts/damage_db.tcl
+	if OWN_DB=$(OWN_WORK)/fault_hold/damaged.odb openroad -no_init -exit scripts/vt_hold.tcl \
+	  > $(OWN_WORK)/fault_hold/vt_hold.log 2>&1; \
+	  then cat $(OWN_WORK)/fault_hold/vt_hold.log; echo "vt_hold passed a hold-buffer share over the limit"; exit 1; fi
+	cat $(OWN_WORK)/fault_hold/vt_hold.log
+	grep -q '^FAIL  hold buffers' $(OWN_WORK)/fault_hold/vt_hold.log

@@ -63,6 +63,7 @@ signoff: final
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) clock-report-final || status=1; \
 	$(MAKE) clock-report-fault || status=1; \
+	$(MAKE) sram-hold || status=1; \
 	$(MAKE) route-report || status=1; \
 	$(MAKE) eco-report || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/scarban_bist || status=1; \

@@ -28,7 +28,7 @@ FLOW_LATER_route     = route finish
 FLOW_LATER_final     = finish
 
 .PHONY: $(FLOW_STAGES) $(addprefix redo-,$(FLOW_STAGES)) cell-count check-floorplan check-floorplan-fault place-report \
-	clock-report clock-report-final clock-report-fault route-report eco eco-report views
+	clock-report clock-report-final clock-report-fault route-report eco eco-report views sram-hold
 
 # Stages
 $(FLOW_STAGES):
@@ -107,6 +107,15 @@ routed_figures = set -e; for mode in func shift; do for corner in slow fast; do 
 	  FLOW_MODE=$$mode FLOW_CORNER=$$corner FLOW_SDC_COPY=$(FLOW_REPORTS)/$(1)_$${mode}_$$corner.sdc \
 	  openroad -no_init -exit flow/route_report.tcl > $(FLOW_REPORTS)/$(1)_$${mode}_$$corner.rpt; \
 	  sed -n '/^Block/,/^$$/p' $(FLOW_REPORTS)/$(1)_$${mode}_$$corner.rpt; done; done
+
+# Worst input hold slack at each SRAM of the released layout, SS and FF in
+# sessions of their own (doc/skew_schedule.rst)
+sram-hold:
+	mkdir -p $(FLOW_REPORTS)
+	set -e; for corner in SS FF; do \
+	  FLOW_DB=$(FLOW_RESULTS)/7_eco.odb FLOW_SPEF=$(FLOW_RESULTS)/7_eco.spef CORNER=$$corner \
+	    openroad -no_init -exit scripts/sram_hold.tcl > $(FLOW_REPORTS)/7_sram_hold_$$corner.rpt; \
+	  grep -E "^$$corner  " $(FLOW_REPORTS)/7_sram_hold_$$corner.rpt; done
 
 route-report:
 	$(call routed_figures,6_final,5_route_drc.rpt)

@@ -1,4 +1,4 @@
-# ECO round on the routed block: repair at SS and FF, then incremental routing
+# ECO round on the routed block: repair at SS and FF, then routing again from incremental guides
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
@@ -114,27 +114,25 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets touched, $destroyed of them still had wires"
 
-# SRAM nets
-# The routed database keeps no pin access for the SRAMs, and the router stops
-# on the first SRAM pin that it meets in a net it rips up (DRT-1231, pin
-# without access point), even on a net that repair left alone. Every net on
-# an SRAM pin is therefore routed again, which gives its pins access first.
-set sram_nets 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr sram_nets
-    }
+# Every signal net
+# The routed database keeps pin access only for what the router last saw,
+# and an incremental route stops on the first pin it meets without an access
+# point (DRT-1231), on nets that repair left alone: first at SRAM pins (run
+# p4, where every net on an SRAM pin was routed again for that reason), then
+# at the SE pin of a scan flop beside new hold buffers (run p5, with the
+# SRAM nets already cleared). Every signal net is therefore routed again
+# from the incremental global route's guides, which gives every pin access
+# first.
+set rerouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
   }
 }
-puts "eco: wires of $sram_nets nets on SRAM pins removed"
+puts "eco: wires of $rerouted more signal nets removed, every signal net is routed again"
 
-# Incremental routing
+# Routing
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
 

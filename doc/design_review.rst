@@ -52,7 +52,7 @@ them.
      - The lane's gate stays open from page start to the result edge and during every clear.
      - Bench ``latency`` and ``repair`` with gating active in the RTL. Sign-off ``gatesim`` repeats the
        runs on both netlists.
-     - passes on RTL, and in sign-off ``gatesim`` on both netlists (run p2)
+     - passes on RTL, and in sign-off ``gatesim`` on both netlists (runs p2 and p5)
    * - DR-5
      - serious
      - An APB microcode read during a stall replaces the SRAM output that the sequencer executes.
@@ -68,17 +68,18 @@ them.
      - Bench ``resets``: registers far from their reset values, then each reset alone and both together
        at 40 ns with the lanes idle, and reset values read back. Sign-off ``gatesim`` from random starts.
        The four-state simulation from all flip-flops unknown.
-     - passes on RTL, in ``gatesim`` (run p2), and in ``make four-state`` on the placed and post-tree
-       netlists
+     - passes on RTL, in ``gatesim`` (runs p2 and p5), and in ``make four-state`` on the placed and
+       post-tree netlists and on the released layout of run p5
    * - DR-7
      - serious
      - A count SRAM and a map SRAM side by side do not fit a lane's slice, and stacked with 15 um between
        them they force utilization down to about 42%.
-     - Each map SRAM abuts its count SRAM, the microcode SRAM is flush with the north edge between lanes
-       1 and 2, and macros abut, lie flush or keep 15 um.
+     - Each map SRAM stands on its count SRAM (one M4 pitch above it, under a row, so no row lies
+       between), the microcode SRAM is flush with the north edge between lanes 1 and 2, and macros abut,
+       lie flush or keep 15 um.
      - ``scripts/check_floorplan.tcl`` in CI, ``signoff run --early`` on the placed database for taps,
        and utilization on the final layout.
-     - passes (57.8% on the final layout of run p2)
+     - passes (55.6% on the released layout of run p5)
    * - DR-8
      - minor
      - The port table had no APB clock pin.
@@ -92,7 +93,7 @@ them.
      - ``page_cycles`` is the last strobe's edge minus the first's, plus one.
      - Bench ``workload`` and the locked goal on ``bench_max_page_cycles``. The fault
        ``tests/faults/page_gap.patch`` adds a one-cycle gap and must fail the goal.
-     - passes, and the fault is caught (``faults`` in run p2)
+     - passes, and the fault is caught (``faults`` in runs p2 and p5)
    * - DR-10
      - minor
      - The compare-in-capture fallback was given about 500 ps, where setup, early derate, port-register
@@ -115,14 +116,14 @@ them.
        rescue the allocate stage.
      - The allocate stage closes without offsets. Offsets only move slack within a loop.
      - Placed timing of the allocate endpoints at SS, and the skew-schedule script on the extracted tree.
-     - passes: +278.6 ps at SS after routing, with no loop-register offset (run p2)
+     - passes: +273.4 ps at SS on the released layout, with no loop-register offset (run p5)
    * - DR-13
      - minor
      - IR drop cannot be judged without the die grid's feed points.
      - The analysis feeds the grid only at M8 die-grid straps, one VDD and one VSS every 20 um, landing on
        the M7 straps.
      - Sign-off ``ir`` with those ``power.sources`` (``signoff/power_sources.toml``).
-     - passes, 1.94% (run p2)
+     - passes, 1.89% on VDD and 1.81% on VSS (run p5)
    * - DR-14
      - serious
      - The page-buffer port has no start signal. A core reset after 500 strobes of a page returns the

@@ -22,51 +22,53 @@ allocate stage closes without one.
    * - ``u_lane0/u_count/u_macro/clk``
      - count SRAM input hold, read path into allocate
      - -60
-     - -57.1
-     - 70.5 / 12.0
+     - -58.3
+     - 70.0 / 10.9
    * - ``u_lane1/u_count/u_macro/clk``
      - as above
      - -60
-     - -56.6
-     - 67.0 / 8.9
+     - -53.4
+     - 65.9 / 9.3
    * - ``u_lane2/u_count/u_macro/clk``
      - as above
      - -60
-     - -58.0
-     - 61.7 / 7.4
+     - -54.4
+     - 67.9 / 10.1
    * - ``u_lane3/u_count/u_macro/clk``
      - as above
      - -60
-     - -63.0
-     - 81.2 / 19.4
+     - -66.3
+     - 81.7 / 18.2
    * - ``u_lane0/u_map/u_macro/clk``
      - map SRAM input hold, APB read path
      - -60
-     - -55.7
-     - 107.0 / 29.2
+     - -65.0
+     - 115.7 / 35.1
    * - ``u_lane1/u_map/u_macro/clk``
      - as above
      - -60
-     - -55.4
-     - 92.1 / 22.1
+     - -54.9
+     - 82.7 / 17.5
    * - ``u_lane2/u_map/u_macro/clk``
      - as above
      - -60
-     - -52.1
-     - 81.5 / 17.1
+     - -56.8
+     - 93.3 / 23.6
    * - ``u_lane3/u_map/u_macro/clk``
      - as above
      - -60
-     - -59.4
-     - 120.5 / 36.2
+     - -61.7
+     - 118.7 / 36.3
    * - ``u_ucode/u_macro/clk``
      - microcode SRAM input hold, instruction fetch path
      - -60
-     - -57.2
-     - 65.6 / 12.5
+     - -53.6
+     - 62.3 / 10.7
 
-The measured offsets are from ``flow/clock_report.tcl`` on the routed database of run p2
-(``6_final.odb``) with the flow's extracted parasitics at SS. In that tree the register insertion is
-273.3 ps (limit 350) and the register skew 33.7 ps (limit 80). The hold slacks are the worst over each
-macro's input pins, from ``scripts/sram_hold.tcl``, one OpenSTA session per corner on the same database and parasitics, with the
-func constraints. The SRAMs have only a typical timing view, so the slacks at their pins are estimates.
+The measured offsets are from ``flow/clock_report.tcl`` on the released layout of run p5 (``7_eco.odb``,
+after the ECO round) with the flow's extracted parasitics at SS (``make clock-report-final``). In that
+tree the register insertion is 273.7 ps (limit 350) and the register skew 35.3 ps (limit 80), over 6,515
+register clock pins with a mean arrival of 253.3 ps. The hold slacks are the worst over each macro's
+input pins, from ``scripts/sram_hold.tcl`` (``make sram-hold``), one OpenSTA session per corner on the
+same database and parasitics, with the func constraints. The SRAMs have only a typical timing view, so
+the slacks at their pins are estimates.

@@ -1,8 +1,9 @@
 Runs
 ====
 
-Every run that decided something, in order. ``signoff.csv`` holds the main figures of run p2b, written
-by ``signoff run --record``, against which the sign-off check ``record`` holds later runs. Slack is at the SS corner in func mode unless a record says
+Every run that decided something, in order. ``signoff.csv`` holds the main figures of run p5, written
+by ``signoff run --record`` (it held run p2b's until the outline was frozen), against which the sign-off
+check ``record`` holds later runs. Slack is at the SS corner in func mode unless a record says
 otherwise. Placement slack is with ideal clocks and placement parasitics. Figures that rest on the SRAMs'
 typical-only timing view are estimates.
 
@@ -69,3 +70,13 @@ typical-only timing view are estimates.
      - 4
      - 5,750
      - `p4_eco.rst <p4_eco.rst>`_
+   * - p5
+     - 8047e54 to 6_final, a3595ab for the ECO round, 4e5d899 for sign-off
+     - rebuilt from a clean checkout with the frozen outline, ECO round, whole sign-off run (PASS)
+     - +273.4
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 5,756
+     - `p5_release.rst <p5_release.rst>`_

@@ -229,8 +229,10 @@ handshake.
      - as above. The first core-side access after both have ended completes normally once
        STATUS.CORE_RESET reads 0.
 
-In ``shift`` mode the resets keep their function. A scan load can leave any value in any register, so a
-reset of both domains at the minimum length must follow before functional use.
+The resets are synchronous, so while ``scan_en`` is high their flip-flops shift like every other and a
+reset has no effect until shift ends. A scan load can leave any value in any register, so a reset of both
+domains at the minimum length must follow, with ``scan_mode`` and ``scan_en`` low, before functional use.
+``scan_mode`` high with ``scan_en`` low is not an operating mode of the block.
 
 Scan capture (die requirement)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

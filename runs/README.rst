@@ -80,3 +80,13 @@ typical-only timing view are estimates.
      - 0
      - 5,756
      - `p5_release.rst <p5_release.rst>`_
+   * - p6
+     - 64f1182
+     - ``make signoff`` in one piece from a clean checkout, whole sign-off run (PASS)
+     - +273.4
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 5,756
+     - `p6_release.rst <p6_release.rst>`_

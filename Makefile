@@ -3,16 +3,22 @@ SHELL := /bin/bash
 ROOT := $(CURDIR)
 SIGNOFF_CONFIG := signoff/scarban_bist.toml
 
-.PHONY: all bench function early ci picture place-gate place-gate-fault power-sources signoff
+.PHONY: all bench function function-placed early ci picture place-gate place-gate-fault power-sources signoff
 
 all: place
 
-# Bench, design rules, the locked goals, coverage and mutants on the RTL
+# Bench, design rules, coverage and mutants on the RTL alone
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,goals --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,goals,coverage,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# The locked goals need the bench's figures and a layout's areas in one run,
+# so CI judges them with the placed database standing in for the final one.
+function-placed:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,goals,coverage,mutants,placement \
+	  -D final=3_place --out build/signoff/function
 
 include flow/flow.mk
 
@@ -41,8 +47,9 @@ place-gate-fault:
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
 
-# Continuous integration: bench and mutants, flow through placement, gates
-ci: function place place-gate place-gate-fault early check-floorplan check-floorplan-fault own-checks-fault
+# Continuous integration: flow through placement, then bench, mutants and
+# goals, then the gates on the placed database
+ci: place function-placed place-gate place-gate-fault early check-floorplan check-floorplan-fault own-checks-fault
 include scripts/own.mk
 
 # Die-grid feed points for sign-off's IR-drop analysis (DR-13)

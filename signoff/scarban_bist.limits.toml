@@ -83,3 +83,8 @@ max = 1024
 [[goal]]
 figure = "bench_max_map_latency"
 max = 9
+
+# Outline frozen with the RTL: 56% utilization in 3:2, core 158.76 x 105.84 um, die 165.24 x 110.16 um
+[[goal]]
+figure = "die_area_um2"
+max = 18203

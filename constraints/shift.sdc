@@ -39,7 +39,9 @@ set_output_delay {*}$scan_io -max 2500 $shift_out
 set_output_delay {*}$scan_io -min 0 $shift_out
 
 # Resets
-# The resets keep their function in shift and stay asynchronous, so they keep
-# the functional one-period bound and no hold check.
+# In shift each reset pin reaches only the D pin of its synchronizer's first
+# stage, which takes its scan input while scan_en is high, so a reset acts once
+# shift ends. The pins are asynchronous to scan_clk, so they keep the
+# functional one-period bound and no hold check.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {core_rst_n apb_presetn}]
 set_false_path -hold -from [get_ports {core_rst_n apb_presetn}]

@@ -46,8 +46,9 @@ The SRAM power figures used for the analysis are 2.5 mW for each 256x64 macro, 1
 Clocks
 ------
 
-``core_clk`` enters at the north edge's centre. The die's clock generator sees the block's tree as one
-load whose insertion delay is at most 350 ps at SS. ``apb_clk`` and ``scan_clk`` also enter on the
+``core_clk`` enters at the north edge, within 4 um east of the microcode SRAM (x 87.8 to 91.8 um in the
+die). The die's clock generator sees the block's tree as one load whose insertion delay is at most 350 ps
+at SS. ``apb_clk`` and ``scan_clk`` also enter on the
 north edge. ``apb_clk`` is asynchronous to ``core_clk``, and every crossing between them is bounded to
 one ``core_clk`` period.
 

@@ -297,6 +297,17 @@ The 1,032 page-buffer pins are on the south edge in plane order, plane 0 west, a
 in three. The command port is on the east edge. APB, scan, status, ``core_clk`` and ``core_rst_n`` are on
 the north edge.
 
+No pin lies level with an SRAM that is flush with its edge, or within 1 um of its ends. In runs p5 and
+p6 the command port sat on the east edge between y 38 and 48 um, level with lane 3's count SRAM. Its
+output buffers sat beside the sequencer, and 28 of its 34 nets ran 60 to 90 um from there, 16 of them on
+M6 over the count SRAMs of lanes 2 and 3 and 12 round them on M2 and M4. ``core_clk`` entered on M5 at the centre of the north edge,
+straight above the microcode SRAM, and ran 48.5 um over it to the core clock mux, and ``scan_in[3]`` and
+``scan_out[2]`` lay above the same SRAM. The sequencer's cells have their centre at y 44 um, so the nearest
+stretch of the east edge clear of lane 3's stack is the one below its count SRAM (y 2.16 to 35.72 um), and
+the command port is held there. ``core_clk`` is held within 4 um east of the microcode SRAM, the side on
+which the core clock mux sits. ``flow/pins.tcl`` keeps every such stretch of edge free of pins, and
+``scripts/check_floorplan.tcl`` fails a pin placed in one.
+
 Power grid
 ----------
 
@@ -309,7 +320,7 @@ IR drop is judged with the die grid's M8 straps as the only feed points, one VDD
 Clock tree
 ----------
 
-The core_clk tree enters at the north edge's centre, with insertion at most 350 ps and skew at most 80 ps
+The core_clk tree enters at the north edge, just east of the microcode SRAM, with insertion at most 350 ps and skew at most 80 ps
 outside the skew schedule. The SRAM clock pins hang on the register tree, not on a separate macro tree.
 The first schedule entries are the nine SRAM clock pins, early by about 60 ps, because the macros need
 50 ps of hold on every input and their read paths gain the same time. An offset on a register that feeds

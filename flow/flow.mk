@@ -50,8 +50,9 @@ FLOORPLAN_DB ?= $(FLOW_RESULTS)/3_place.odb
 check-floorplan:
 	FLOW_DB=$(FLOORPLAN_DB) openroad -no_init -exit scripts/check_floorplan.tcl
 
-# Moves the west count SRAM 4 um off the core edge in a copy of the placed DEF.
-# The check must fail on it, and on its keep-out item.
+# Moves the west count SRAM 4 um off the core edge in a copy of the placed DEF,
+# and in a second copy core_clk to the centre of the north edge, above the
+# microcode SRAM. The check must fail on each, on its keep-out and pins items.
 check-floorplan-fault:
 	mkdir -p $(FLOW_WORK)/fault
 	echo 'read_db $(FLOW_RESULTS)/3_place.odb; write_def $(FLOW_WORK)/fault/placed.def' > $(FLOW_WORK)/fault/write_def.tcl
@@ -65,6 +66,14 @@ check-floorplan-fault:
 	  then cat $(FLOW_WORK)/fault/check.log; echo "check_floorplan passed a moved macro"; exit 1; fi
 	cat $(FLOW_WORK)/fault/check.log
 	grep -q '^FAIL .*keep-out' $(FLOW_WORK)/fault/check.log
+	awk '/^UNITS DISTANCE MICRONS/ { dbu = $$4 } /^DIEAREA/ { centre = ($$7 + $$3) / 2 } \
+	  $$1 == "-" && $$2 == "core_clk" { moved = 1 } \
+	  moved && /PLACED/ && match($$0, /\( -?[0-9]+ -?[0-9]+ \)/) { split(substr($$0, RSTART + 2, RLENGTH - 4), at, " "); \
+	    $$0 = substr($$0, 1, RSTART - 1) "( " centre " " at[2] " )" substr($$0, RSTART + RLENGTH); moved = 0 } 1' \
+	  $(FLOW_WORK)/fault/placed.def > $(FLOW_WORK)/fault/clock_pin.def
+	if FLOW_DB=$(FLOW_WORK)/fault/clock_pin.def openroad -no_init -exit scripts/check_floorplan.tcl > $(FLOW_WORK)/fault/pins.log 2>&1; \
+	  then cat $(FLOW_WORK)/fault/pins.log; echo "check_floorplan passed core_clk above the microcode SRAM"; exit 1; fi
+	grep '^FAIL  pins .*core_clk' $(FLOW_WORK)/fault/pins.log
 
 # Placement figures in the sign-off modes, with a global-route estimate
 place-report:

@@ -218,11 +218,36 @@ proc check_orientation {} {
 }
 
 # Pin sides
+# No pin may lie level with an SRAM flush with its edge, within 1 um of its
+# ends, because its net would have to climb over the SRAM or go round it.
+# The command port lies below lane 3's stack, nearest the sequencer, and
+# core_clk within 5 um east of the microcode SRAM, beside the core clock mux.
 proc check_pins {} {
   set block [ord::get_db_block]
   lassign [rect [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
   lassign [rect [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
   set slice [expr {($core_x1 - $core_x0) / 4}]
+  set clearance 0.95
+  set flush {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [box_of $inst] x0 y0 x1 y1
+    dict set sram [plain_name $inst] [list $x0 $y0 $x1 $y1]
+    foreach {side gap from to} [list west [expr {$x0 - $core_x0}] $y0 $y1 east [expr {$core_x1 - $x1}] $y0 $y1 \
+        south [expr {$y0 - $core_y0}] $x0 $x1 north [expr {$core_y1 - $y1}] $x0 $x1] {
+      if {$gap < 0.01} {
+        lappend flush [list $side $from $to [plain_name $inst]]
+      }
+    }
+  }
+  foreach role {u_lane3/u_count/u_macro u_ucode/u_macro} {
+    if {![info exists sram] || ![dict exists $sram $role]} {
+      report pins 0 "$role is missing"
+      return
+    }
+  }
   set faults {}
   set count 0
   foreach port [$block getBTerms] {
@@ -237,28 +262,40 @@ proc check_pins {} {
     }
     lassign [box_of [lindex $pins 0]] x0 y0 x1 y1
     set x [expr {($x0 + $x1) / 2}]
+    set y [expr {($y0 + $y1) / 2}]
     set side [expr {$y0 <= $die_y0 + 0.001 ? "south" : ($y1 >= $die_y1 - 0.001 ? "north" : \
       ($x1 >= $die_x1 - 0.001 ? "east" : ($x0 <= $die_x0 + 0.001 ? "west" : "inside")))}]
+    foreach stretch $flush {
+      lassign $stretch flush_side from to macro
+      set along [expr {$side in {east west} ? $y : $x}]
+      if {$side eq $flush_side && $along > $from - $clearance && $along < $to + $clearance} {
+        lappend faults [format "%s on the %s side at %.2f, level with %s" $name $side $along $macro]
+      }
+    }
     if {[regexp {^pb([0-3])_} $name -> plane]} {
       set west [expr {$core_x0 + $plane * $slice}]
       if {$side ne "south" || $x < $west || $x > $west + $slice} {
         lappend faults [format "%s on the %s side at x %.2f, outside plane %d's slice" $name $side $x $plane]
       }
     } elseif {[string match arr_* $name]} {
-      if {$side ne "east"} {
-        lappend faults "$name on the $side side"
+      set foot [lindex [dict get $sram u_lane3/u_count/u_macro] 1]
+      if {$side ne "east" || $y > $foot} {
+        lappend faults [format "%s on the %s side at y %.2f, not east below lane 3's SRAMs" $name $side $y]
       }
     } elseif {$side ne "north"} {
       lappend faults "$name on the $side side"
-    } elseif {$name eq "core_clk" && abs($x - ($die_x0 + $die_x1) / 2) > 5} {
-      lappend faults [format "core_clk %.2f um from the centre of the north edge" [expr {$x - ($die_x0 + $die_x1) / 2}]]
+    } elseif {$name eq "core_clk"} {
+      set offset [expr {$x - [lindex [dict get $sram u_ucode/u_macro] 2]}]
+      if {$offset < 0 || $offset > 5} {
+        lappend faults [format "core_clk %.2f um from the microcode SRAM's east edge" $offset]
+      }
     }
     incr count
   }
   if {[llength $faults]} {
     report pins 0 "[llength $faults] misplaced: [join [lrange $faults 0 4] {; }]"
   } else {
-    report pins 1 "$count pins: pb south by plane slice, arr east, the rest north, core_clk central"
+    report pins 1 "$count pins: pb south by plane slice, arr east below lane 3, the rest north, core_clk east of the microcode SRAM, none level with a flush SRAM"
   }
 }
 

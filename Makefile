@@ -49,7 +49,8 @@ early:
 
 # Continuous integration: flow through placement, then bench, mutants and
 # goals, then the gates on the placed database
-ci: place function-placed place-gate place-gate-fault early check-floorplan check-floorplan-fault own-checks-fault
+ci: place function-placed place-gate place-gate-fault early check-floorplan check-floorplan-fault own-checks-fault \
+  scan-flop-proof
 include scripts/own.mk
 
 # Die-grid feed points for sign-off's IR-drop analysis (DR-13)
@@ -73,6 +74,8 @@ signoff: final
 	$(MAKE) sram-hold || status=1; \
 	$(MAKE) route-report || status=1; \
 	$(MAKE) eco-report || status=1; \
+	$(MAKE) hold-report || status=1; \
+	$(MAKE) scan-flop-proof || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/scarban_bist || status=1; \
 	exit $$status
 

@@ -78,6 +78,18 @@ foreach ports [list $page_out $command_out $apb_out] {
   set_output_delay {*}$scan_io -min 0 $ports -add_delay
 }
 
+# Scan flop data pins
+# As in shift.sdc, D has no effect while a scan flop shifts, so the hold check
+# from a register launched by scan_clk, the clock that shifts, is dropped.
+# The flow reads this file before the scan swap too, when there are no scan
+# flops yet.
+set scan_data [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"] \
+    -filter "lib_pin_name == D"]
+if {[llength $scan_data]} {
+  set register_outputs [get_pins -of_objects [all_registers] -filter "direction == output"]
+  set_false_path -hold -from [get_clocks scan_clk] -through $register_outputs -to $scan_data
+}
+
 # Resets
 # Both resets are asynchronous and enter two-flop synchronizers, so they get a
 # one-period bound from the pin instead of a clocked budget, and no hold check.

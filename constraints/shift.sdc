@@ -38,6 +38,15 @@ set_input_delay {*}$scan_io -min 0 $shift_in
 set_output_delay {*}$scan_io -max 2500 $shift_out
 set_output_delay {*}$scan_io -min 0 $shift_out
 
+# Scan flop data pins
+# With scan_en high every scan flop loads SI and its D pin has no effect, which
+# make scan-flop-proof shows on the cell's Liberty function. The cells' hold
+# arc on D carries no SE condition, so the timer would still check it, and the
+# checks from registers are dropped. Paths from ports keep theirs.
+set scan_data [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] \
+    -filter "lib_pin_name == D"]
+set_false_path -hold -from [all_registers] -to $scan_data
+
 # Resets
 # In shift each reset pin reaches only the D pin of its synchronizer's first
 # stage, which takes its scan input while scan_en is high, so a reset acts once

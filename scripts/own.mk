@@ -101,3 +101,54 @@ vt-hold-fault:
 	  then cat $(OWN_WORK)/fault_hold/vt_hold.log; echo "vt_hold passed a hold-buffer share over the limit"; exit 1; fi
 	cat $(OWN_WORK)/fault_hold/vt_hold.log
 	grep -q '^FAIL  hold buffers' $(OWN_WORK)/fault_hold/vt_hold.log
+
+# Hold buffers by class and by the sign-off setting that needs them, one
+# openroad session for each mode and corner, then the table
+HOLD_DB   ?= $(FLOW_RESULTS)/7_eco.odb
+HOLD_SPEF ?= $(HOLD_DB:.odb=.spef)
+HOLD_WORK ?= build/hold
+
+.PHONY: hold-report
+
+hold-report:
+	mkdir -p $(HOLD_WORK)
+	rm -f $(HOLD_WORK)/{func,shift}_{slow,fast}.{txt,log} $(HOLD_WORK)/hold_breakdown.{rst,log}
+	test -s $(HOLD_DB) || { echo "hold-report: no database $(HOLD_DB)"; exit 1; }
+	test -s $(HOLD_SPEF) || { echo "hold-report: no SPEF $(HOLD_SPEF)"; exit 1; }
+	set -e; for mode in func shift; do for corner in slow fast; do \
+	  session=$(HOLD_WORK)/$${mode}_$$corner; \
+	  FLOW_DB=$(HOLD_DB) FLOW_SPEF=$(HOLD_SPEF) FLOW_MODE=$$mode FLOW_CORNER=$$corner \
+	    FLOW_SDC_COPY=$$session.sdc HOLD_RECORDS=$$session.txt \
+	    openroad -no_init -threads 4 -exit scripts/hold_buffers.tcl > $$session.log 2>&1 || \
+	    { grep -E '^(Error|\[ERROR)' $$session.log; echo "hold-report: $$mode $$corner session failed"; exit 1; }; \
+	  grep '^hold_buffers: ' $$session.log; done; done
+	HOLD_MERGE="$(foreach setting,func_slow func_fast shift_slow shift_fast,$(HOLD_WORK)/$(setting).txt)" \
+	  HOLD_RST=$(HOLD_WORK)/hold_breakdown.rst openroad -no_init -exit scripts/hold_buffers.tcl > $(HOLD_WORK)/hold_breakdown.log 2>&1 || \
+	  { grep -E '^(Error|\[ERROR)' $(HOLD_WORK)/hold_breakdown.log; echo "hold-report: table failed"; exit 1; }
+	sed -n '/^hold_buffers: [0-9]/,$$p' $(HOLD_WORK)/hold_breakdown.log
+	set -e; for estimate in "every hold buffer taken out" "the chain's own delay taken out"; do for threshold in 0 10; do \
+	  grep -q "^Hold buffers needed, slack below $$threshold ps with $$estimate$$" $(HOLD_WORK)/hold_breakdown.log && \
+	  grep -q "^\.\. list-table:: Slack below $$threshold ps with $$estimate$$" $(HOLD_WORK)/hold_breakdown.rst || \
+	    { echo "hold-report: no section for $$threshold ps with $$estimate"; exit 1; }; done; done
+	grep -q '^total ' $(HOLD_WORK)/hold_breakdown.log || { echo "hold-report: no total row"; exit 1; }
+
+# Scan flop data pins in shift (constraints/shift.sdc): D has no effect while
+# SE is high. The proof must hold with SE high and fail with SE low.
+SCAN_FLOP_WORK ?= build/scan_flop
+SCAN_FLOP_LIB   = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+
+.PHONY: scan-flop-proof
+
+scan-flop-proof:
+	mkdir -p $(SCAN_FLOP_WORK)
+	test -s $(SCAN_FLOP_LIB) || { echo "scan-flop-proof: no $(SCAN_FLOP_LIB)"; exit 1; }
+	SCAN_FLOP_LIB=$(SCAN_FLOP_LIB) PROJECT_ROOT=$(CURDIR) SCAN_EN=1 \
+	  yosys -c formal/scan_flop/proof.tcl > $(SCAN_FLOP_WORK)/shift.log 2>&1 || \
+	  { grep ERROR $(SCAN_FLOP_WORK)/shift.log; echo "scan-flop-proof: not proved with SE high"; exit 1; }
+	test `grep -c '^scan_flop: SDFH.* proved with SE at 1' $(SCAN_FLOP_WORK)/shift.log` -eq 4
+	grep '^scan_flop: ' $(SCAN_FLOP_WORK)/shift.log
+	if SCAN_FLOP_LIB=$(SCAN_FLOP_LIB) PROJECT_ROOT=$(CURDIR) SCAN_EN=0 \
+	  yosys -c formal/scan_flop/proof.tcl > $(SCAN_FLOP_WORK)/capture.log 2>&1; \
+	  then echo "scan-flop-proof: passed with SE low, where D must matter"; exit 1; fi
+	grep -q 'proof did fail' $(SCAN_FLOP_WORK)/capture.log
+	echo "scan-flop-proof: SE low gives a counterexample, as it must"

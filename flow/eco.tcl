@@ -1,4 +1,4 @@
-# ECO round on the routed block: repair at SS and FF, then routing again from incremental guides
+# ECO round on the routed block: repair at SS and FF, then an incremental route of the nets around the changes
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
@@ -105,6 +105,142 @@ foreach inst [$block getInsts] {
     }
   }
 }
+puts "eco: [dict size $touched] nets touched by repair"
+
+# Nets around changed cells
+# A new or moved cell lands under old wires and beside old pins. In a trial
+# on run p6's database, rerouting only the nets that repair touched and those
+# of neighbouring cells left 991 markers (shorts and end-of-line keep-outs on
+# M2 and M3) that no iteration cleared, because the router keeps the old
+# wires that cross a new cell. Every net with a wire on M1 to M3, or a via
+# up to V3, over a changed cell or within two sites of it, and every net on
+# the pins of a cell that close, is routed again.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set core_y0 [[$block getCoreArea] yMin]
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $now} {
+    set box [$inst getBBox]
+    set row [expr {([$box yMin] - $core_y0) / $row_height}]
+    dict lappend changed $row [list [expr {[$box xMin] - 2 * $site_width}] [expr {[$box xMax] + 2 * $site_width}]]
+  }
+}
+proc near_changed {x0 y0 x1 y1} {
+  upvar changed changed core_y0 core_y0 row_height row_height
+  set first [expr {max(0, ($y0 - $core_y0) / $row_height)}]
+  set last [expr {($y1 - $core_y0) / $row_height}]
+  for {set row $first} {$row <= $last} {incr row} {
+    if {![dict exists $changed $row]} {
+      continue
+    }
+    foreach span [dict get $changed $row] {
+      if {$x1 >= [lindex $span 0] && $x0 <= [lindex $span 1]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+set low_layers {M1 M2 M3}
+set crossing_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} {
+    continue
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set layer ""
+  set previous {}
+  set hit 0
+  while {!$hit} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      break
+    } elseif {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set layer [[$decoder getLayer] getName]
+      set previous {}
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint] x y
+      if {$layer in $low_layers} {
+        if {[llength $previous]} {
+          lassign $previous px py
+          set hit [near_changed [expr {min($px, $x)}] [expr {min($py, $y)}] [expr {max($px, $x)}] [expr {max($py, $y)}]]
+        } else {
+          set hit [near_changed $x $y $x $y]
+        }
+      }
+      set previous [list $x $y]
+    } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
+      set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+      if {[[$via getBottomLayer] getName] in $low_layers && [llength $previous]} {
+        lassign $previous x y
+        set hit [near_changed $x $y $x $y]
+      }
+      set layer [[$decoder getLayer] getName]
+    }
+  }
+  if {$hit} {
+    dict set touched [$net getName] $net
+    incr crossing_nets
+  }
+}
+puts "eco: $crossing_nets nets with wires near changed cells added"
+
+set rows {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    dict lappend rows [expr {([[$inst getBBox] yMin] - $core_y0) / $row_height}] $inst
+  }
+}
+set neighbour_nets 0
+dict for {row spans} $changed {
+  if {![dict exists $rows $row]} {
+    continue
+  }
+  foreach inst [dict get $rows $row] {
+    set box [$inst getBBox]
+    set close 0
+    foreach span $spans {
+      if {[$box xMax] >= [lindex $span 0] && [$box xMin] <= [lindex $span 1]} {
+        set close 1
+        break
+      }
+    }
+    if {!$close} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+        dict set touched [$net getName] $net
+        incr neighbour_nets
+      }
+    }
+  }
+}
+puts "eco: $neighbour_nets nets on the pins of neighbouring cells added"
+
+# Scan-enable nets
+# The incremental route of run p5 and each trial on run p6's database
+# stopped on a scan flop's SE pin without access point (DRT-1231), on an SE
+# net that repair had not touched, and that pin routed once its own net was
+# routed again. The SE nets (141 in p6) are therefore routed again whole.
+set enable_nets 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm SE] getNet]
+  if {$net ne "NULL" && ![dict exists $touched [$net getName]]} {
+    dict set touched [$net getName] $net
+    incr enable_nets
+  }
+}
+puts "eco: $enable_nets scan-enable nets added"
+
 set destroyed 0
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
@@ -112,29 +248,86 @@ dict for {name net} $touched {
     incr destroyed
   }
 }
-puts "eco: [dict size $touched] nets touched, $destroyed of them still had wires"
-
-# Every signal net
-# The routed database keeps pin access only for what the router last saw,
-# and an incremental route stops on the first pin it meets without an access
-# point (DRT-1231), on nets that repair left alone: first at SRAM pins (run
-# p4, where every net on an SRAM pin was routed again for that reason), then
-# at the SE pin of a scan flop beside new hold buffers (run p5, with the
-# SRAM nets already cleared). Every signal net is therefore routed again
-# from the incremental global route's guides, which gives every pin access
-# first.
-set rerouted 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
-puts "eco: wires of $rerouted more signal nets removed, every signal net is routed again"
+puts "eco: [dict size $touched] nets to route again, $destroyed of them had wires"
 
 # Routing
+# A route that stops on a pin without access point (DRT-1231) names the pin,
+# and one that ends with markers names their nets. Those nets lose their
+# wires too and the route runs again, up to four times. After that every
+# signal net is routed again from the guides, as in runs p5 and p6.
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
+set route_start [clock seconds]
+set route_log $::env(REPORTS_DIR)/7_eco_route.log
+set drc_report $::env(REPORTS_DIR)/7_eco_drc.rpt
+set rerouted [dict size $touched]
+set incremental 0
+for {set attempt 1} {$attempt <= 4} {incr attempt} {
+  file delete -force $drc_report
+  set failed [catch {tee -file $route_log [list detailed_route -output_drc $drc_report \
+    -droute_end_iter 16 -verbose 1]} message]
+  set file [open $route_log]
+  set log [read $file]
+  close $file
+  set names {}
+  if {$failed} {
+    if {![string match *DRT-1231* $message]} {
+      error "eco: detailed route stopped: $message"
+    }
+    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL"} {
+        error "eco: the router named $pin, which the database lacks"
+      }
+      if {[$iterm getNet] ne "NULL"} {
+        lappend names [[$iterm getNet] getName]
+      }
+    }
+    set cause "stopped on [llength $names] pins without access point"
+  } else {
+    if {![file exists $drc_report]} {
+      error "eco: detailed route wrote no marker report"
+    }
+    set file [open $drc_report]
+    set markers [read $file]
+    close $file
+    set count [regexp -all {violation type:} $markers]
+    if {$count == 0} {
+      set incremental 1
+      break
+    }
+    foreach {match name} [regexp -all -inline {net:(\S+)} $markers] {
+      lappend names $name
+    }
+    set cause "ended with $count markers"
+  }
+  set added 0
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr added
+    }
+  }
+  puts "eco: attempt $attempt $cause, $added more nets to route again"
+  incr rerouted $added
+  if {$added == 0} {
+    break
+  }
+}
+if {!$incremental} {
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr rerouted
+    }
+  }
+  puts "eco: incremental route gave up, every signal net is routed again"
+  detailed_route -output_drc $drc_report -verbose 1
+}
+puts "eco: [expr {$incremental ? "incremental" : "full"}] route, $rerouted signal nets routed again in [expr {([clock seconds] - $route_start) / 60}] min"
 
 # Fill and supplies
 filler_placement $::env(FILL_CELLS)

@@ -47,7 +47,7 @@
     "plusargs": [
       "+test=workload",
       "+test=repair",
-      "+test=latency",
+      "+test=latency+map_reads",
       "+test=stalls",
       "+test=resets",
       "+test=reset_traffic",

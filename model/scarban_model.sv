@@ -7,6 +7,25 @@ package scarban_model_pkg;
 
   typedef enum int {SEQ_IDLE, SEQ_EXEC, SEQ_REQUEST, SEQ_HOLD, SEQ_WAIT} seq_state_t;
 
+  // Cycles of result history kept for reads that overlap a page
+  localparam longint HISTORY = 20000;
+
+  typedef struct packed {
+    bit [17:0] failbits;
+    bit [2:0]  flags;
+    bit [6:0]  used;
+    bit [63:0] pools;
+  } results_t;
+
+  // A write into the map SRAM at an edge: one entry, or every entry (address -1) for a clear or
+  // for contents lost in a core reset (known = 0)
+  typedef struct {
+    longint    at_edge;
+    int        address;
+    bit [27:0] value;
+    bit        known;
+  } map_write_t;
+
   typedef struct packed {
     logic        req;
     logic [1:0]  op;
@@ -100,6 +119,14 @@ package scarban_model_pkg;
     longint last_write;
     bit     granted;
     string  error;
+
+    // Result values after each cycle, map SRAM writes, and the cycles in which a map read must
+    // wait (a queued entry not yet written, or a clear)
+    longint     results_cycle [$];
+    results_t   results_value [$];
+    map_write_t map_writes [$];
+    longint     busy_first [$];
+    longint     busy_last [$];
 
     function new(int plane, int domains);
       this.plane   = plane;
@@ -209,6 +236,8 @@ package scarban_model_pkg;
           last_write = (write_free > e + 3) ? write_free : e + 3;
           write_free = last_write + 1;
           granted    = 1;
+          map_writes.push_back('{at_edge: last_write, address: address, value: map[address], known: 1'b1});
+          mark_busy(e + 2, last_write - 1);
         end else begin
           unrep_page = 1;
           unrep_test = 1;
@@ -245,8 +274,92 @@ package scarban_model_pkg;
       if (sequencer_active || !is_idle(cycle)) begin
         counts_known = 0;
         foreach (map_known[k]) map_known[k] = 0;
+        // Queued entries and the rest of a clear are lost
+        while (map_writes.size() > 0 && map_writes[$].at_edge > cycle) void'(map_writes.pop_back());
+        map_writes.push_back('{at_edge: cycle, address: -1, value: 28'h0, known: 1'b0});
+        while (busy_first.size() > 0 && busy_first[$] > cycle) begin
+          void'(busy_first.pop_back());
+          void'(busy_last.pop_back());
+        end
+        if (busy_last.size() > 0 && busy_last[$] > cycle) busy_last[$] = cycle;
       end
       reset_results();
+    endfunction
+
+    // Map clear with writes at edges first to last; a map read waits from the cycle before
+    // the first write to the cycle before the last
+    function void note_clear(longint first, longint last, bit maps);
+      if (maps) map_writes.push_back('{at_edge: first, address: -1, value: 28'h0, known: 1'b1});
+      mark_busy(first - 1, last - 1);
+    endfunction
+
+    function void mark_busy(longint first, longint last);
+      if (last < first) return;
+      if (busy_last.size() > 0 && first <= busy_last[$] + 1) begin
+        if (last > busy_last[$]) busy_last[$] = last;
+        return;
+      end
+      busy_first.push_back(first);
+      busy_last.push_back(last);
+      while (busy_last.size() > 1 && busy_last[0] < last - HISTORY) begin
+        void'(busy_first.pop_front());
+        void'(busy_last.pop_front());
+      end
+    endfunction
+
+    // A map read served in cycle c reads the SRAM at edge c+1 and sees every write up to edge c
+    function bit map_busy(longint c);
+      for (int i = busy_last.size() - 1; i >= 0; i--) begin
+        if (busy_last[i] < c) return 0;
+        if (busy_first[i] <= c) return 1;
+      end
+      return 0;
+    endfunction
+
+    function bit [27:0] map_at(int address, longint c, output bit known);
+      for (int i = map_writes.size() - 1; i >= 0; i--) begin
+        if (map_writes[i].at_edge > c) continue;
+        if (map_writes[i].address != -1 && map_writes[i].address != address) continue;
+        known = map_writes[i].known;
+        return map_writes[i].value;
+      end
+      known = 0;
+      return 28'h0;
+    endfunction
+
+    function results_t results_now();
+      results_t value;
+      value.failbits = 18'(failbits);
+      value.flags    = {unrep_test, newrep_page, unrep_page};
+      value.used     = 7'(used);
+      for (int d = 0; d < 16; d++) value.pools[4*d +: 4] = 4'(pool_value(d));
+      return value;
+    endfunction
+
+    function void record(longint cycle);
+      results_t value;
+      value = results_now();
+      if (results_value.size() > 0 && results_value[$] == value) return;
+      if (results_cycle.size() > 0 && results_cycle[$] == cycle) begin
+        results_value[$] = value;
+        return;
+      end
+      results_cycle.push_back(cycle);
+      results_value.push_back(value);
+      while (results_cycle.size() > 1 && results_cycle[1] <= cycle - HISTORY) begin
+        void'(results_cycle.pop_front());
+        void'(results_value.pop_front());
+      end
+    endfunction
+
+    // Result values held in some cycle from first to last
+    function void results_between(longint first, longint last, ref results_t values [$]);
+      values.delete();
+      for (int i = 0; i < results_cycle.size(); i++) begin
+        if (results_cycle[i] > last) break;
+        if (i + 1 < results_cycle.size() && results_cycle[i + 1] <= first) continue;
+        values.push_back(results_value[i]);
+      end
     endfunction
 
     function bit [31:0] flags_value();
@@ -335,7 +448,10 @@ package scarban_model_pkg;
     endfunction
 
     function void core_reset();
-      foreach (lane[n]) lane[n].core_reset(now, running);
+      foreach (lane[n]) begin
+        lane[n].core_reset(now, running);
+        lane[n].record(now);
+      end
       state          = SEQ_IDLE;
       pc             = '0;
       running        = 0;
@@ -404,9 +520,10 @@ package scarban_model_pkg;
         clear_first = now + 2;
         clear_last  = now + (clear_bits[0] ? 257 : clear_bits[1] ? 65 : 1);
         foreach (lane[n]) begin
-          if (!pmask[n]) continue;
+          if (!pmask[n] || clear_bits == 0) continue;
           if (clear_bits[0]) lane[n].clear_counts();
           if (clear_bits[1]) lane[n].clear_maps();
+          lane[n].note_clear(clear_first, clear_last, clear_bits[1]);
         end
         resume = now + (clear_bits[0] ? 258 : clear_bits[1] ? 66 : 1);
       end else begin
@@ -514,6 +631,7 @@ package scarban_model_pkg;
       if (state == SEQ_HOLD && resume == now + 1) state = SEQ_EXEC;
       foreach (lane[n]) begin
         lane[n].strobe(now + 1, ren[n], wen[n], wdata[n]);
+        lane[n].record(now);
         if (lane[n].error != "" && error == "") error = lane[n].error;
       end
     endfunction

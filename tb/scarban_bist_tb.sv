@@ -241,6 +241,24 @@ module scarban_bist_tb;
   bit       req_prev;
   // Edges spent by the model in a command handshake, page stream, WAIT, running cycle, clear
   int       state_edges [5];
+  // Core edge c is cycle c - history_offset of the model while history_aligned is set
+  longint   history_offset;
+  bit       history_aligned;
+  int       reads_checked;
+  int       reads_changing;
+  int       reads_unknown;
+
+  // A read during a test, served in some cycle from core edge first to last
+  typedef struct {
+    bit [11:0] address;
+    bit [31:0] value;
+    longint    first;
+    longint    last;
+    realtime   setup;
+    realtime   done;
+  } test_read_t;
+
+  test_read_t reads_waiting [$];
 
   function automatic void check_start_window();
     if (!start_written || start_checked || !program_visible || !synced) return;
@@ -296,6 +314,12 @@ module scarban_bist_tb;
         fail($sformatf("core outputs not low in core reset (req %b ren %b wen %b)", arr_req, ren, wen));
       if (page_open) close_page(1);
       model.core_reset();
+      // The model stands still in a reset and resumes with the core's next edge
+      if (!synced) begin
+        history_aligned = 0;
+        drop_reads();
+      end
+      history_offset = core_edge - model.now;
       synced   = 1;
       req_prev = 0;
     end else begin
@@ -304,6 +328,9 @@ module scarban_bist_tb;
         offset          = core_edge - (model.now + 1);
         start_edge_time = edge_time(model.start_cycle + offset);
         check_start_window();
+        history_offset  = offset;
+        history_aligned = 1;
+        while (reads_waiting.size() > 0) judge_read(reads_waiting.pop_front());
       end
 
       if (synced) begin
@@ -402,6 +429,134 @@ module scarban_bist_tb;
       fail($sformatf("%s (%03h) reads %08h, expected %08h", what, address, value & mask, expected & mask));
   endtask
 
+  // Reads while a test runs. A read is served in some cycle from the first core edge after
+  // the APB access phase begins to the last one before PREADY is sampled.
+  function automatic longint edge_before(realtime t);
+    return core_edge - longint'($ceil((core_edge_time - t) / core_period));
+  endfunction
+
+  task automatic checked_read(input bit [11:0] address, output bit [31:0] value);
+    bit         error, aborted;
+    test_read_t read;
+    access(0, address, 32'h0, 4'h0, value, error, aborted);
+    if (aborted) return;
+    if (error) begin
+      fail($sformatf("read of %03h during a test: PSLVERR", address));
+      return;
+    end
+    if (address == START && value != 0) fail($sformatf("START reads %08h during a test, expected 0", value));
+    if (address[11:10] != 2'b10 && address[11:9] != 3'b110) return;
+    read = '{address: address, value: value, first: edge_before(u_apb.setup_time + apb_period / 2.0) + 1,
+             last: edge_before(u_apb.done_time), setup: u_apb.setup_time, done: u_apb.done_time};
+
+    // Before the first port event of a program the model's cycles are not yet placed, so the
+    // read waits for it
+    if (history_aligned) judge_read(read);
+    else reads_waiting.push_back(read);
+  endtask
+
+  // A program with no port event, or a reset before its first, never places them
+  function automatic void drop_reads();
+    reads_unknown += reads_waiting.size();
+    reads_waiting.delete();
+  endfunction
+
+  function automatic void judge_read(test_read_t read);
+    if (mismatches != 0) reads_unknown++;
+    else if (read.address[11:10] == 2'b10) check_map_read(read);
+    else check_result_read(read);
+  endfunction
+
+  // A map read returns the entry as the SRAM held it in a cycle in which the lane had no
+  // queued entry left to write and no clear, so it holds every entry written before the request
+  function automatic void check_map_read(test_read_t read);
+    bit        known, free_seen, unknown_seen;
+    bit [27:0] entry;
+    string     seen, what;
+    int        n, k;
+    longint    first, last;
+    n            = int'(read.address[9:8]);
+    k            = int'(read.address[7:2]);
+    first        = read.first - history_offset;
+    last         = read.last - history_offset;
+    free_seen    = 0;
+    unknown_seen = 0;
+    seen         = "";
+    for (longint c = first; c <= last; c++)
+      if (model.lane[n].map_busy(c)) begin
+        reads_changing++;
+        break;
+      end
+    for (longint c = first; c <= last; c++) begin
+      if (model.lane[n].map_busy(c)) continue;
+      entry = model.lane[n].map_at(k, c, known);
+      if (!known) begin
+        unknown_seen = 1;
+        continue;
+      end
+      free_seen = 1;
+      if ({4'b0, entry} == read.value) begin
+        reads_checked++;
+        return;
+      end
+    end
+    if (unknown_seen) begin
+      reads_unknown++;
+      return;
+    end
+    for (longint c = first; c <= last; c++) begin
+      entry = model.lane[n].map_at(k, c, known);
+      if (c > first && model.lane[n].map_busy(c) == model.lane[n].map_busy(c - 1) &&
+          entry == model.lane[n].map_at(k, c - 1, known))
+        continue;
+      seen = {seen, $sformatf(", %0d ", c + history_offset)};
+      if (model.lane[n].map_busy(c)) seen = {seen, "busy "};
+      seen = {seen, $sformatf("%07h", entry)};
+    end
+    if (free_seen) what = "the model's entry from each core edge on (busy: a queued entry or a clear)";
+    else what = "and the lane is busy in every cycle of the read";
+    fail($sformatf("MAP[%0d][%0d] read from %0t to %0t (core edges %0d to %0d) returned %08h, %s%s", n, k,
+                   read.setup, read.done, read.first, read.last, read.value, what, seen));
+  endfunction
+
+  // FAILBITS, FLAGS, USED and POOL return a value held in some cycle of the access. The design
+  // shows a beat's grants two edges and its failing bits four edges after the model.
+  function automatic void check_result_read(test_read_t read);
+    results_t  values [$];
+    bit [31:0] expected [$];
+    bit [31:0] held;
+    int        n, d;
+    string     seen, name;
+    n = int'(read.address[8:7]);
+    d = int'(read.address[5:2]);
+    model.lane[n].results_between(read.first - history_offset - 4, read.last - history_offset, values);
+    foreach (values[i]) begin
+      case (read.address[6:2])
+        5'd0: held = 32'(values[i].failbits);
+        5'd1: held = 32'(values[i].flags);
+        5'd2: held = 32'(values[i].used);
+        default: held = 32'(values[i].pools[4*d +: 4]);
+      endcase
+      if (expected.size() == 0 || expected[$] != held) expected.push_back(held);
+    end
+    if (expected.size() > 1) reads_changing++;
+    foreach (expected[i])
+      if (expected[i] == read.value) begin
+        reads_checked++;
+        return;
+      end
+    case (read.address[6:2])
+      5'd0: name = $sformatf("FAILBITS[%0d]", n);
+      5'd1: name = $sformatf("FLAGS[%0d]", n);
+      5'd2: name = $sformatf("USED[%0d]", n);
+      default: name = $sformatf("POOL[%0d][%0d]", n, d);
+    endcase
+    seen = "";
+    foreach (expected[i]) seen = {seen, $sformatf(" %0h", expected[i])};
+    fail($sformatf("%s read from %0t to %0t (core edges %0d to %0d) returned %0h, the model's values:%s",
+                   name, read.setup, read.done, read.first, read.last, read.value, seen));
+  endfunction
+
   task automatic apb_cycles(input int count);
     repeat (count) @(posedge apb_clk);
   endtask
@@ -484,6 +639,8 @@ module scarban_bist_tb;
     start_written = 0;
     start_checked = 0;
     synced        = !program_visible;
+    history_aligned = 0;
+    drop_reads();
     write_reg(START, {24'h0, address});
     start_setup_time = u_apb.setup_time;
     start_done_time  = u_apb.done_time;
@@ -536,6 +693,9 @@ module scarban_bist_tb;
     irq_known    = (irq != 2);
     check_status(0, 1, model.stop_fail);
     irq_known = 1;
+    // Both have stopped, so every later cycle of the model holds the design's values
+    history_aligned = 1;
+    drop_reads();
   endtask
 
   task automatic check_status(input bit busy, input bit done, input bit failed);
@@ -677,6 +837,8 @@ module scarban_bist_tb;
              u_ctrl.errors + u_apb.timeouts;
     $display("test %s: %0d pages, %0d cut, %0d commands, %0d withdrawn, %0d APB transfers",
              test_name, pages_seen, pages_cut, u_ctrl.acknowledged, u_ctrl.withdrawn, u_apb.transfers);
+    $display("reads during tests: %0d checked against the model (%0d over a map write, clear or change), %0d not judged",
+             reads_checked, reads_changing, reads_unknown);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %s: %0d errors", test_name, errors);
     $finish;
@@ -733,6 +895,11 @@ module scarban_bist_tb;
     irq_enabled = 0;
     irq_expected = 0;
     irq_known   = 1;
+    history_offset  = 0;
+    history_aligned = 1;
+    reads_checked   = 0;
+    reads_changing  = 0;
+    reads_unknown   = 0;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;

@@ -152,6 +152,242 @@
     check_results(4'hF, 2);
   endtask
 
+  // Reads against map writes and result changes. One read page per round holds eight bursts of
+  // grants about 128 beats apart, and then every lane's map is cleared on its own. Each lane has
+  // a burst of eight grants in one domain, which starts from an empty queue, and a burst of
+  // sixteen across a domain boundary, which keeps the queue busy for sixteen edges. A read of the
+  // entry being written arrives around the first queued write of the short burst, the last
+  // queued write of the long one, and the first and last write of the lane's map clear (entries 0
+  // and 63). The command latency moves the lanes one core cycle a round against apb_clk, and the
+  // read's lead grows by an APB period after eight rounds, so the arrivals step across each write
+  // one core cycle at a time. Eight more rounds read FAILBITS, FLAGS, USED and POOL across each
+  // burst and right after it, and USED or entry 63 across the first write of each clear.
+  localparam int      EDGE_READ_LEADS  = 2;
+  localparam realtime EDGE_READ_LEAD   = 22.5;
+  localparam realtime EDGE_RESULT_LEAD = 24.0;
+  localparam int      EDGE_READ_LOOP   = 100;
+  localparam int      EDGE_READ_SPAN   = 48;
+
+  // Bursts in page order, short and long in turn. The long ones lie in domains 2n and 2n+1 of
+  // lane n. Lane 1's short burst in domain 0 holds the first grants of its page.
+  localparam int EDGE_BURST_LANE [8] = '{1, 0, 3, 1, 0, 2, 2, 3};
+  localparam int EDGE_BURST_BEAT [8] = '{40, 126, 269, 382, 525, 638, 781, 894};
+
+  function automatic int burst_grants(int i);
+    return (i % 2 == 1) ? 16 : 8;
+  endfunction
+
+  // Per case and lane, against the setup edge minus the write edge: o for the entry before the
+  // write, n for the entry after it
+  byte edge_read_marks [5][4][EDGE_READ_SPAN];
+
+  task automatic load_edge_read_program();
+    program_length = 0;
+    program_words[program_length++] = 32'h1800_000F;
+    program_words[program_length++] = 32'h9000_0003;
+    program_words[program_length++] = 32'h1000_0070;
+    program_words[program_length++] = 32'h6000_0000;
+    program_words[program_length++] = 32'h5910_0000;
+    program_words[program_length++] = 32'h7000_0000;
+    for (int n = 0; n < 4; n++) begin
+      program_words[program_length++] = 32'h1800_0000 | (32'h1 << n);
+      program_words[program_length++] = 32'h3000_0000 | 32'(EDGE_READ_LOOP);
+      program_words[program_length] = 32'h4000_0000 | 32'(program_length);
+      program_length++;
+      program_words[program_length++] = 32'h9000_0002;
+    end
+    program_words[program_length++] = 32'hF000_0000;
+    write_program(8'h00);
+  endtask
+
+  // A checked read. With a lead, its APB setup is the first falling apb_clk edge at least lead
+  // before the model's cycle of a write, and map reads of kind 0 to 4 are marked by the setup's
+  // offset from that edge.
+  task automatic edge_read(input bit [11:0] address, input longint write_cycle, input realtime lead,
+                           input int kind);
+    realtime   write_time, fall;
+    bit [31:0] value;
+    bit        old_entry;
+    int        slot;
+    write_time = future_time(write_cycle + history_offset);
+    if (lead > 0) begin
+      fall = apb_phase + apb_period * $ceil((write_time - lead - apb_phase) / apb_period);
+      if (fall - apb_period > $realtime) #(fall - apb_period - $realtime + 0.1);
+      if ($realtime >= fall) begin
+        fail($sformatf("bench: read of %03h for core edge %0d starts late", address,
+                       write_cycle + history_offset));
+        return;
+      end
+    end
+    checked_read(address, value);
+    if (kind < 0) return;
+    // The page writes into a cleared map, and the clears over granted entries
+    old_entry = (kind < 2) ? (value == 0) : (value != 0);
+    slot      = int'($floor((u_apb.setup_time - write_time) / core_period)) + EDGE_READ_SPAN;
+    if (slot >= 0 && slot < EDGE_READ_SPAN)
+      edge_read_marks[kind][address[9:8]][slot] = old_entry ? "o" : "n";
+  endtask
+
+  // Beat b is sampled at page + 4 + b, its grants reach USED two edges later, and its entries
+  // are written one an edge from the third. A burst's first entry is 8 * domain.
+  function automatic int burst_entry(int i, bit last);
+    return 8 * (EDGE_BURST_BEAT[i] / 128) + (last ? burst_grants(i) - 1 : 0);
+  endfunction
+
+  function automatic longint burst_write(longint page, int i, bit last);
+    return page + 7 + EDGE_BURST_BEAT[i] + (last ? burst_grants(i) - 1 : 0);
+  endfunction
+
+  // Steps 0 to 15 read around the bursts (two reads a burst in the result rounds), steps 16
+  // to 19 around the clears
+  task automatic edge_read_round(input int round, input bit results);
+    int        pages, swap, n, i, k, kind;
+    bit        last;
+    longint    page, write_cycle;
+    longint    clear_cycle [4];
+    bit [11:0] address;
+    realtime   lead, step_lead;
+    bit        known;
+    u_ctrl.latency[0] = 20 + round % 8;
+    lead  = EDGE_READ_LEAD + apb_period * real'((round / 8) % EDGE_READ_LEADS);
+    swap  = round / (8 * EDGE_READ_LEADS);
+    pages = model.pages_started;
+    foreach (clear_cycle[c]) clear_cycle[c] = -1;
+    start_program();
+
+    while (!(history_aligned && model.pages_started > pages)) @(negedge core_clk);
+    page = model.page_cycle;
+    for (int step = 0; step < 20; step++) begin
+      if (step < 16) begin
+        i    = step / 2;
+        k    = step % 2;
+        n    = EDGE_BURST_LANE[i];
+        last = (i % 2 == 1);
+        // A map round reads once a burst, and lane 1's burst leaves no time for a second
+        // result read before the next burst
+        if (k == 1 && (!results || i == 0)) continue;
+        if (!results) begin
+          address     = MAP + 12'(256 * n + 4 * burst_entry(i, last));
+          write_cycle = burst_write(page, i, last);
+          step_lead   = lead;
+          kind        = last;
+        end else begin
+          case ((i + round + 2 * k) % 4)
+            0: address = FAILBITS;
+            1: address = FLAGS;
+            2: address = USED;
+            default: address = POOL + 12'(4 * (EDGE_BURST_BEAT[i] / 128));
+          endcase
+          // The first grants reach USED on the edge before the first write
+          address    += 12'(128 * n);
+          write_cycle = burst_write(page, i, 0) - 1;
+          step_lead   = (k == 0) ? EDGE_RESULT_LEAD : 0.0;
+          kind        = -1;
+        end
+      end else begin
+        // A map clear in cycle m writes entry j at edge m+2+j, and USED is 0 from edge m+2.
+        // Each clear's cycle follows from its lane's delay loop at 8 + 4n, still running when
+        // the read before it ends.
+        n = step - 16;
+        for (int c = 0; c < 2000 && clear_cycle[n] < 0; c++) begin
+          if (history_aligned && model.state == SEQ_EXEC && model.pc == 8'(8 + 4 * n))
+            clear_cycle[n] = model.now + longint'(model.loop_count[0]) + 1;
+          else @(negedge core_clk);
+        end
+        if (clear_cycle[n] < 0) begin
+          fail($sformatf("bench: lane %0d's delay loop before its clear was not seen", n));
+          break;
+        end
+        step_lead   = results ? EDGE_RESULT_LEAD : lead;
+        write_cycle = clear_cycle[n] + 2;
+        if (results && (n + round) % 2 == 0) begin
+          address = USED + 12'(128 * n);
+          kind    = -1;
+        end else if (results) begin
+          address = MAP + 12'(256 * n + 4 * 63);
+          kind    = 4;
+        end else if ((n + swap) % 2 == 0) begin
+          address = MAP + 12'(256 * n);
+          kind    = 2;
+        end else begin
+          address     = MAP + 12'(256 * n + 4 * 63);
+          write_cycle = clear_cycle[n] + 65;
+          kind        = 3;
+        end
+      end
+      edge_read(address, write_cycle, step_lead, kind);
+    end
+    wait_done();
+    check_sequencer();
+    clear_irq();
+
+    // The reads were aimed at the model's writes
+    for (int b = 0; b < 8; b++)
+      for (int e = 0; e < 2; e++) begin
+        n           = EDGE_BURST_LANE[b];
+        write_cycle = burst_write(page, b, e);
+        if (model.lane[n].map_at(burst_entry(b, e), write_cycle - 1, known) != 0 ||
+            model.lane[n].map_at(burst_entry(b, e), write_cycle, known) == 0)
+          fail($sformatf("bench: the model does not write MAP[%0d][%0d] at cycle %0d", n,
+                         burst_entry(b, e), write_cycle));
+      end
+    foreach (clear_cycle[c])
+      if (clear_cycle[c] >= 0 && (model.lane[c].map_at(63, clear_cycle[c] + 1, known) == 0 ||
+                                  model.lane[c].map_at(63, clear_cycle[c] + 2, known) != 0))
+        fail($sformatf("bench: the model does not clear lane %0d's map from cycle %0d", c,
+                       clear_cycle[c] + 2));
+  endtask
+
+  task automatic test_map_reads();
+    string cases [5];
+    string text;
+    int    first, last, changing;
+    bit    old_seen, new_seen;
+    power_on();
+    clear_faults();
+    for (int i = 0; i < 8; i++)
+      for (int c = 0; c < burst_grants(i); c++)
+        add_fault(EDGE_BURST_LANE[i], 4'd3, 0, 0, 12'h070, 12'(4 * EDGE_BURST_BEAT[i] + c), 32'h1);
+    // Entries 0 and 63 of every lane hold grants before its clear
+    for (int n = 0; n < 3; n++)
+      for (int c = 0; c < 8; c++) add_fault(n, 4'd3, 0, 0, 12'h070, 12'(3840 + c), 32'h1);
+    for (int n = 2; n < 4; n++)
+      for (int c = 0; c < 8; c++) add_fault(n, 4'd3, 0, 0, 12'h070, 12'(16 + c), 32'h1);
+    foreach (edge_read_marks[k, n, i]) edge_read_marks[k][n][i] = ".";
+    load_edge_read_program();
+    set_irq_enable(1);
+    for (int round = 0; round < 16 * EDGE_READ_LEADS; round++) edge_read_round(round, 0);
+    changing = reads_changing;
+    for (int round = 0; round < 8; round++) edge_read_round(round, 1);
+    $display("result reads over a change of the value: %0d", reads_changing - changing);
+    if (reads_changing - changing < 40) fail("bench: too few result reads overlap a change of the value");
+    check_results(4'hF, 0);
+
+    // The first queued write and the first clear write must each be met early and late
+    cases = '{"first queued write", "last queued write", "first clear write", "last clear write",
+              "first clear write, entry 63,"};
+    for (int k = 0; k < 5; k++)
+      for (int n = 0; n < 4; n++) begin
+        text     = "";
+        first    = EDGE_READ_SPAN;
+        last     = -1;
+        old_seen = 0;
+        new_seen = 0;
+        for (int i = 0; i < EDGE_READ_SPAN; i++)
+          if (edge_read_marks[k][n][i] != ".") begin
+            if (first == EDGE_READ_SPAN) first = i;
+            last = i;
+            old_seen |= (edge_read_marks[k][n][i] == "o");
+            new_seen |= (edge_read_marks[k][n][i] == "n");
+          end
+        for (int i = first; i <= last; i++) text = {text, string'(edge_read_marks[k][n][i])};
+        $display("map reads at the %s of lane %0d, setup %0d to %0d core cycles from it: %s",
+                 cases[k], n, first - EDGE_READ_SPAN, last - EDGE_READ_SPAN, text);
+        if (k % 2 == 0 && k < 4 && !(old_seen && new_seen))
+          fail($sformatf("bench: the map reads at the %s of lane %0d do not straddle it", cases[k], n));
+      end
+  endtask
+
   // DR-5: microcode accesses and START while the sequencer runs, in every stall
   int stall_hits [5];
 
@@ -533,6 +769,7 @@
     bit [11:0] unmapped [12];
     bit [11:0] read_only [10];
     bit [3:0]  strobes [6];
+    bit [11:0] running_reads [3];
     bit [31:0] value;
     power_on();
     run_program("clear_all");
@@ -541,6 +778,7 @@
                   12'hDBC, 12'hE00, 12'hE7C, 12'hFFC};
     read_only = '{SEQ, ADDR, ARRFAIL, MAP, 12'hBFC, 12'hC80, 12'hD04, 12'hD88, 12'hC40, 12'hDFC};
     strobes   = '{4'h0, 4'h1, 4'h3, 4'h7, 4'h8, 4'hE};
+    running_reads = '{FAILBITS, MAP + 12'h300, POOL + 12'h01C};
 
     foreach (unmapped[i]) begin
       read_reg(unmapped[i], value, 1);
@@ -592,10 +830,8 @@
     write_reg(MAP + 12'h104, 32'h0, 1);
     write_reg(USED, 32'h0, 1);
     check_reg(STATUS, 32'h1, "STATUS while running", 32'h17);
-    read_reg(FAILBITS, value);
-    read_reg(MAP + 12'h300, value);
+    foreach (running_reads[i]) checked_read(running_reads[i], value);
     read_reg(SEQ, value);
-    read_reg(POOL + 12'h01C, value);
     wait_done();
     check_sequencer();
     check_program_unchanged(8'h00);
@@ -738,7 +974,6 @@
 
   task automatic random_reads(input int count);
     bit [31:0] value;
-    bit        error, aborted;
     bit [11:0] address;
     int        lane;
     for (int i = 0; i < count; i++) begin
@@ -751,8 +986,7 @@
         4: address = POOL + 12'(128 * lane + 4 * random_range(0, 15));
         default: address = MAP + 12'(256 * lane + 4 * random_range(0, 63));
       endcase
-      access(0, address, 32'h0, 4'h0, value, error, aborted);
-      if (!aborted && error) fail($sformatf("read of %03h during a test: PSLVERR", address));
+      checked_read(address, value);
     end
   endtask
 
@@ -829,8 +1063,18 @@
     end
   endtask
 
+  // A run can end with map_reads after another test (latency+map_reads), each from its own
+  // power-on. The one call of each test keeps the compiled bench small.
   task automatic run_test();
-    case (test_name)
+    string name;
+    bit    map_reads;
+    name      = test_name;
+    map_reads = 0;
+    if (name.len() > 10 && name.substr(name.len() - 10, name.len() - 1) == "+map_reads") begin
+      name      = name.substr(0, name.len() - 11);
+      map_reads = 1;
+    end
+    case (name)
       "workload":      test_workload();
       "repair":        test_repair();
       "latency":       test_latency();
@@ -840,6 +1084,8 @@
       "reset_sweep":   test_reset_sweep();
       "apb_errors":    test_apb_errors();
       "random":        test_random();
-      default:         fail({"unknown test ", test_name});
+      "map_reads":     map_reads = 1;
+      default:         fail({"unknown test ", name});
     endcase
+    if (map_reads) test_map_reads();
   endtask

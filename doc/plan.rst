@@ -227,6 +227,14 @@ and asynchronous inputs are bounded by one core clock period (1.25 ns) with ``se
 -ignore_clock_latency``. In ``shift``, ``scan_mode`` steers both trees to ``scan_clk``, ``scan_en`` is high
 and every clock gate passes. Functional paths are timed in func only, and shift paths in shift only.
 
+In shift every scan flip-flop loads its scan input, so a path from a register to a flip-flop's D pin
+carries nothing that is captured. The ``SDFH`` cells' hold arc on D has no condition on SE, though, so
+the timer still checks it, and those checks asked for 395 hold buffers in run p6 (``make hold-report``).
+Both the shift constraints and the flow's drop the hold check from a register to a scan flip-flop's D pin
+for ``scan_clk``. ``make scan-flop-proof`` shows on the cells' Liberty function that D has no effect
+while SE is high, and that it does when SE is low. Paths from ports keep their hold checks, as the port
+budgets require.
+
 *Reset length.* ``core_rst_n`` and ``apb_presetn`` are synchronized by two flip-flops in their own
 domain to a synchronous reset, because ASAP7's scan flip-flops have no asynchronous reset. A core reset
 acts from the third core edge (3.75 ns). The APB side must also see it, because a waiting core-side access

@@ -3,7 +3,7 @@ SHELL := /bin/bash
 ROOT := $(CURDIR)
 SIGNOFF_CONFIG := signoff/scarban_bist.toml
 
-.PHONY: all bench function function-placed early ci picture place-gate place-gate-fault power-sources signoff
+.PHONY: all bench function function-placed early ci picture place-gate place-gate-fault power-sources signoff proofs
 
 all: place
 
@@ -52,6 +52,7 @@ early:
 ci: place function-placed place-gate place-gate-fault early check-floorplan check-floorplan-fault own-checks-fault \
   scan-flop-proof
 include scripts/own.mk
+include formal/formal.mk
 
 # Die-grid feed points for sign-off's IR-drop analysis (DR-13)
 power-sources:

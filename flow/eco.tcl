@@ -251,89 +251,48 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets to route again, $destroyed of them had wires"
 
 # Routing
-# A route that stops on a pin without access point (DRT-1231) names the pin,
-# and one that ends with markers names their nets. Those nets lose their
-# wires too and the route runs again, up to four times. After that every
-# signal net is routed again from the guides, as in runs p5 and p6.
+# The incremental route gets one try. In the trials on run p6's database and
+# in run p7, every detailed_route after one that stopped on a pin without
+# access point (DRT-1231), in the same session, ended with markers that no
+# iteration cleared (991 and 501), the full route too, while one try in a
+# fresh session routed clean. A route that stops or ends with markers
+# therefore leaves the routing to flow/eco_full_route.tcl, which routes every
+# signal net again in a session of its own, as in runs p5 and p6.
 global_route -end_incremental
-set route_start [clock seconds]
-set route_log $::env(REPORTS_DIR)/7_eco_route.log
-set drc_report $::env(REPORTS_DIR)/7_eco_drc.rpt
-set rerouted [dict size $touched]
-set incremental 0
-for {set attempt 1} {$attempt <= 4} {incr attempt} {
-  file delete -force $drc_report
-  set failed [catch {tee -file $route_log [list detailed_route -output_drc $drc_report \
-    -droute_end_iter 16 -verbose 1]} message]
-  set file [open $route_log]
-  set log [read $file]
-  close $file
-  set names {}
-  if {$failed} {
-    if {![string match *DRT-1231* $message]} {
-      error "eco: detailed route stopped: $message"
-    }
-    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
-      set iterm [$block findITerm $pin]
-      if {$iterm eq "NULL"} {
-        error "eco: the router named $pin, which the database lacks"
-      }
-      if {[$iterm getNet] ne "NULL"} {
-        lappend names [[$iterm getNet] getName]
-      }
-    }
-    set cause "stopped on [llength $names] pins without access point"
-  } else {
-    if {![file exists $drc_report]} {
-      error "eco: detailed route wrote no marker report"
-    }
-    set file [open $drc_report]
-    set markers [read $file]
-    close $file
-    set count [regexp -all {violation type:} $markers]
-    if {$count == 0} {
-      set incremental 1
-      break
-    }
-    foreach {match name} [regexp -all -inline {net:(\S+)} $markers] {
-      lappend names $name
-    }
-    set cause "ended with $count markers"
-  }
-  set added 0
-  foreach name [lsort -unique $names] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr added
-    }
-  }
-  puts "eco: attempt $attempt $cause, $added more nets to route again"
-  incr rerouted $added
-  if {$added == 0} {
-    break
-  }
-}
-if {!$incremental} {
-  set rerouted 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      incr rerouted
-    }
-  }
-  puts "eco: incremental route gave up, every signal net is routed again"
-  detailed_route -output_drc $drc_report -verbose 1
-}
-puts "eco: [expr {$incremental ? "incremental" : "full"}] route, $rerouted signal nets routed again in [expr {([clock seconds] - $route_start) / 60}] min"
-
-# Fill and supplies
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
 file mkdir $::env(ECO_RESULTS_DIR)
-write_db $::env(ECO_RESULTS_DIR)/6_1_fill.odb
+write_db $::env(ECO_RESULTS_DIR)/7_eco_unrouted.odb
 write_sdc -no_timestamp $::env(ECO_RESULTS_DIR)/6_1_fill.sdc
+
+set route_start [clock seconds]
+set drc_report $::env(REPORTS_DIR)/7_eco_drc.rpt
+file delete -force $drc_report
+set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 16 -verbose 1} message]
+set minutes [expr {([clock seconds] - $route_start) / 60}]
+if {$failed} {
+  if {![string match *DRT-1231* $message]} {
+    error "eco: detailed route stopped: $message"
+  }
+  set cause "stopped on a pin without access point"
+} else {
+  set count 0
+  if {[file exists $drc_report]} {
+    set file [open $drc_report]
+    set count [regexp -all {violation type:} [read $file]]
+    close $file
+  }
+  set cause "ended with $count markers"
+  if {$count == 0} {
+    puts "eco: incremental route, [dict size $touched] signal nets routed again in $minutes min"
+
+    # Fill and supplies
+    filler_placement $::env(FILL_CELLS)
+    check_placement
+    global_connect
+    write_db $::env(ECO_RESULTS_DIR)/6_1_fill.odb
+    exit
+  }
+}
+set file [open $::env(ECO_RESULTS_DIR)/full_route w]
+puts $file "incremental route of [dict size $touched] nets $cause after $minutes min"
+close $file
+puts "eco: incremental route of [dict size $touched] nets $cause after $minutes min, every signal net is routed again in a new session"

@@ -136,8 +136,13 @@ route-report:
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/scarban_bist/eco
 
 eco:
+	rm -rf $(ECO_RESULTS)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco \
 	  ECO_RESULTS_DIR=$(abspath $(ECO_RESULTS))
+	if [ -e $(ECO_RESULTS)/full_route ]; then \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_full_route.tcl RUN_LOG_NAME_STEM=7_eco_full_route \
+	    ECO_RESULTS_DIR=$(abspath $(ECO_RESULTS)); fi
+	test -s $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	for suffix in odb gds spef sdc v def; do cp $(ECO_RESULTS)/6_final.$$suffix $(FLOW_RESULTS)/7_eco.$$suffix; done

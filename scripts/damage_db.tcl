@@ -57,12 +57,13 @@ switch $::env(OWN_DAMAGE) {
     puts "damage_db: [$stage2 getName] D tied to its own QN"
   }
   slvt {
-    # Every second LVT cell goes to its SLVT twin
+    # Every second LVT cell goes to its SLVT twin. The clock muxes are
+    # dont_touch and keep their cells.
     set swapped 0
     set index 0
     foreach inst [$block getInsts] {
       set name [[$inst getMaster] getName]
-      if {![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} twin_name] || [incr index] % 2} {
+      if {[$inst isDoNotTouch] || ![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} twin_name] || [incr index] % 2} {
         continue
       }
       set twin [$db findMaster $twin_name]

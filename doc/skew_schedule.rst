@@ -22,53 +22,53 @@ allocate stage closes without one.
    * - ``u_lane0/u_count/u_macro/clk``
      - count SRAM input hold, read path into allocate
      - -60
-     - -58.3
-     - 70.0 / 10.9
+     - -57.9
+     - 70.0 / 10.4
    * - ``u_lane1/u_count/u_macro/clk``
      - as above
      - -60
-     - -53.4
-     - 65.9 / 9.3
+     - -56.6
+     - 69.2 / 10.0
    * - ``u_lane2/u_count/u_macro/clk``
      - as above
      - -60
-     - -54.4
-     - 67.9 / 10.1
+     - -53.6
+     - 69.6 / 9.8
    * - ``u_lane3/u_count/u_macro/clk``
      - as above
      - -60
-     - -66.3
-     - 81.7 / 18.2
+     - -67.9
+     - 81.8 / 20.2
    * - ``u_lane0/u_map/u_macro/clk``
      - map SRAM input hold, APB read path
      - -60
-     - -65.0
-     - 115.7 / 35.1
+     - -55.6
+     - 102.8 / 28.0
    * - ``u_lane1/u_map/u_macro/clk``
      - as above
      - -60
-     - -54.9
-     - 82.7 / 17.5
+     - -58.0
+     - 84.5 / 17.1
    * - ``u_lane2/u_map/u_macro/clk``
      - as above
      - -60
-     - -56.8
-     - 93.3 / 23.6
+     - -59.0
+     - 93.4 / 24.0
    * - ``u_lane3/u_map/u_macro/clk``
      - as above
      - -60
-     - -61.7
-     - 118.7 / 36.3
+     - -58.7
+     - 113.4 / 32.8
    * - ``u_ucode/u_macro/clk``
      - microcode SRAM input hold, instruction fetch path
      - -60
-     - -53.6
-     - 62.3 / 10.7
+     - -49.6
+     - 65.5 / 10.5
 
-The measured offsets are from ``flow/clock_report.tcl`` on the released layout of run p5 (``7_eco.odb``,
-after the ECO round) with the flow's extracted parasitics at SS (``make clock-report-final``). In that
-tree the register insertion is 273.7 ps (limit 350) and the register skew 35.3 ps (limit 80), over 6,515
-register clock pins with a mean arrival of 253.3 ps. The hold slacks are the worst over each macro's
+The measured offsets are from ``flow/clock_report.tcl`` on the layout of run p7b (``7_eco.odb``, after
+the ECO round, ``runs/p7_closure.rst``) with the flow's extracted parasitics at SS (``make
+clock-report-final``). In that tree the register insertion is 278.9 ps (limit 350) and the register skew
+36.2 ps (limit 80), over 6,515 register clock pins with a mean arrival of 260.0 ps. The hold slacks are the worst over each macro's
 input pins, from ``scripts/sram_hold.tcl`` (``make sram-hold``), one OpenSTA session per corner on the
 same database and parasitics, with the func constraints. The SRAMs have only a typical timing view, so
 the slacks at their pins are estimates.

@@ -1,8 +1,8 @@
 Runs
 ====
 
-Every run that decided something, in order. ``signoff.csv`` holds the main figures of run p5, written
-by ``signoff run --record`` (it held run p2b's until the outline was frozen), against which the sign-off
+Every run that decided something, in order. ``signoff.csv`` holds the main figures of run p7b, written
+by ``signoff run --record`` (it held run p5's before, and run p2b's until the outline was frozen), against which the sign-off
 check ``record`` holds later runs. Slack is at the SS corner in func mode unless a record says
 otherwise. Placement slack is with ideal clocks and placement parasitics. Figures that rest on the SRAMs'
 typical-only timing view are estimates.
@@ -90,3 +90,24 @@ typical-only timing view are estimates.
      - 0
      - 5,756
      - `p6_release.rst <p6_release.rst>`_
+   * - p7
+     - 446f138
+     - ``make signoff`` from a clean checkout with the pin, exception and incremental ECO changes; ECO
+       retries left 501 router markers, own-checks-fault stopped, sign-off FAIL on ``record``
+     - +284.3
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 501 (router)
+     - 5,731
+     - `p7_closure.rst <p7_closure.rst>`_
+   * - p7b
+     - p7's ``6_final``, ECO round of a46f441, damage script of the next commit
+     - ECO round mended, own checks, whole sign-off run with ``--record``
+     - +284.4
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 5,731
+     - `p7_closure.rst <p7_closure.rst>`_

@@ -1,16 +1,16 @@
 name,figure,value
 scarban_bist,bench_map_latency,9
 scarban_bist,bench_page_cycles,1024
-scarban_bist,cell_area_um2,5755.6
+scarban_bist,cell_area_um2,5730.73
 scarban_bist,core_area_um2,16803.2
 scarban_bist,die_area_um2,18202.8
-scarban_bist,excepted_endpoints,248
-scarban_bist,exceptions,16
-scarban_bist,hold_slack_ns,0.008933
+scarban_bist,excepted_endpoints,6818
+scarban_bist,exceptions,17
+scarban_bist,hold_slack_ns,0.008158
 scarban_bist,max_delays_ns,1.25
 scarban_bist,period_ns,1.25
-scarban_bist,power_mw,41.3945
-scarban_bist,setup_slack_ns,0.273397
+scarban_bist,power_mw,41.4173
+scarban_bist,setup_slack_ns,0.2844
 scarban_bist,synth_cells,37607
 scarban_bist,timed_endpoints,28676
-scarban_bist,wire_length_um,191248
+scarban_bist,wire_length_um,190749

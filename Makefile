@@ -62,7 +62,9 @@ power-sources:
 # database (7_eco, the released layout), the project's own checks on it, each
 # also on its damaged copy where it must fail, then every sign-off check. Own
 # checks that miss do not stop the sign-off run, but make still fails at the
-# end.
+# end. SIGNOFF_FLAGS passes options to the sign-off run, such as --release
+# for the release bars.
+SIGNOFF_FLAGS ?=
 signoff: final
 	$(MAKE) eco
 	status=0; \
@@ -77,7 +79,7 @@ signoff: final
 	$(MAKE) eco-report || status=1; \
 	$(MAKE) hold-report || status=1; \
 	$(MAKE) scan-flop-proof || status=1; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/scarban_bist || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/scarban_bist || status=1; \
 	exit $$status
 
 # Layout picture of the routed design, for runs/

@@ -73,6 +73,7 @@ signoff: final
 	$(MAKE) check-floorplan FLOORPLAN_DB=$(FLOW_RESULTS)/7_eco.odb || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) clock-report-final || status=1; \
+	$(MAKE) clock-report-final-ff || status=1; \
 	$(MAKE) clock-report-fault || status=1; \
 	$(MAKE) sram-hold || status=1; \
 	$(MAKE) route-report || status=1; \

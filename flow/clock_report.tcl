@@ -1,7 +1,21 @@
-# Clock arrivals at SS in functional mode, against the plan's limits for core_clk
+# Clock arrivals in functional mode, against the plan's limits for core_clk
+
+# The limits are SS figures. At FF the report gives the arrivals for the die's
+# clock plan and judges only that every SRAM clock pin is reached.
+set corner SS
+if {[info exists ::env(FLOW_CORNER)] && $::env(FLOW_CORNER) ne ""} {
+  set corner $::env(FLOW_CORNER)
+}
+if {$corner ni {SS FF}} {
+  error "clock_report: corner $corner, expected SS or FF"
+}
 
 set platform $::env(FLOW_HOME)/platforms/asap7
-foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{LVT,SLVT}_SS_nldm_*.lib*]] {
+set libs [lsort [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_*_{LVT,SLVT}_${corner}_nldm_*.lib*]]
+if {![llength $libs]} {
+  error "clock_report: no $corner Liberty files under $platform/lib/NLDM"
+}
+foreach lib $libs {
   if {![string match *FAKE* $lib]} {
     read_liberty $lib
   }
@@ -38,7 +52,7 @@ set offset_limit 100.0
 sta::find_timing
 set verdicts {}
 set report [open $::env(FLOW_REPORT) w]
-puts $report "Clock arrivals at SS, func mode, [file tail $::env(FLOW_DB)]"
+puts $report "Clock arrivals at $corner, func mode, [file tail $::env(FLOW_DB)]"
 puts $report "Late rising arrival at each clock pin, in ps"
 puts $report ""
 
@@ -80,7 +94,11 @@ foreach clock {core_clk apb_clk} {
   }
   puts $report ""
 
-  if {$clock eq "core_clk"} {
+  if {$clock eq "core_clk" && $corner ne "SS"} {
+    if {[llength $srams] != 9} {
+      lappend verdicts [list 0 "[llength $srams] SRAM clock pins clocked, 9 expected"]
+    }
+  } elseif {$clock eq "core_clk"} {
     lappend verdicts [list [expr {$latest <= $insertion_limit}] \
       [format "insertion %.1f ps, limit %.0f ps" $latest $insertion_limit]]
     lappend verdicts [list [expr {$latest - $earliest <= $skew_limit}] \

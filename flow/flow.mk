@@ -28,7 +28,7 @@ FLOW_LATER_route     = route finish
 FLOW_LATER_final     = finish
 
 .PHONY: $(FLOW_STAGES) $(addprefix redo-,$(FLOW_STAGES)) cell-count check-floorplan check-floorplan-fault place-report \
-	clock-report clock-report-final clock-report-fault route-report eco eco-report views sram-hold
+	clock-report clock-report-final clock-report-final-ff clock-report-fault route-report eco eco-report views sram-hold
 
 # Stages
 $(FLOW_STAGES):
@@ -94,6 +94,12 @@ clock-report-final:
 	mkdir -p $(FLOW_REPORTS)
 	FLOW_DB=$(FLOW_RESULTS)/7_eco.odb FLOW_SPEF=$(FLOW_RESULTS)/7_eco.spef FLOW_REPORT=$(FLOW_REPORTS)/7_clock_tree.rpt \
 	  openroad -no_init -exit flow/clock_report.tcl
+
+# The same at FF, for the die's clock plan
+clock-report-final-ff:
+	mkdir -p $(FLOW_REPORTS)
+	FLOW_CORNER=FF FLOW_DB=$(FLOW_RESULTS)/7_eco.odb FLOW_SPEF=$(FLOW_RESULTS)/7_eco.spef \
+	  FLOW_REPORT=$(FLOW_REPORTS)/7_clock_tree_ff.rpt openroad -no_init -exit flow/clock_report.tcl
 
 # The microcode SRAM's clock pin is moved onto the tree's root in a copy of
 # the database. The report must fail on its offset.

@@ -54,6 +54,9 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 puts "views: $corner corner, [llength [get_cells *]] cells"
+# The reports also bring every arrival up to date with the derates, and the
+# model's clock-to-output arcs keep those arrivals. Written without them, the
+# output arcs lose the derate. Its check arcs never carry one.
 report_worst_slack -max
 report_worst_slack -min
 

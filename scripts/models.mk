@@ -1,0 +1,46 @@
+# Timing models of the hand-off views against the released netlist and SPEF
+
+MODEL_WORK       ?= $(FLOW_WORK)/model_compare
+MODEL_TABLE      ?= $(VIEWS_DIR)/model_compare.txt
+MODEL_FAULT_WORK ?= $(FLOW_WORK)/fault/model_compare
+
+.PHONY: model-compare model-compare-fault
+
+# One sta session: corner $(1), session $(2), work folder $(3), more variables $(4)
+model_session = MODEL_CORNER=$(1) MODEL_SESSION=$(2) MODEL_VIEWS=$(VIEWS_DIR) MODEL_WORK=$(3) $(4) \
+	timeout 900 sta -no_init -no_splash -threads 4 -exit scripts/model_compare.tcl > $(3)/$(2)_$(1).log 2>&1 \
+	|| { echo "model_compare: $(2) session at $(1) exited with $$?, log in $(3)/$(2)_$(1).log"; \
+	grep '^Error' $(3)/$(2)_$(1).log; false; }
+
+# Each corner in a flat and a model session of its own. Every corner runs,
+# and the target fails at the end on any miss.
+model-compare:
+	rm -rf $(MODEL_WORK)
+	mkdir -p $(MODEL_WORK)
+	status=0; for corner in slow typical fast; do \
+	  $(call model_session,$$corner,flat,$(MODEL_WORK)) || status=1; \
+	  $(call model_session,$$corner,model,$(MODEL_WORK)) || status=1; \
+	done; \
+	echo "# Written by make model-compare with scripts/model_compare.tcl" > $(MODEL_TABLE) || status=1; \
+	for corner in slow typical fast; do \
+	  cat $(MODEL_WORK)/compare_$$corner.txt >> $(MODEL_TABLE) || status=1; echo >> $(MODEL_TABLE); \
+	done; \
+	cat $(MODEL_TABLE); exit $$status
+
+# A copy of the slow model whose arr_ack setup arc is 100 ps longer. The
+# comparison must fail on the command_in setup row, and on it alone.
+model-compare-fault:
+	rm -rf $(MODEL_FAULT_WORK)
+	mkdir -p $(MODEL_FAULT_WORK)
+	awk '/^ *pin\("arr_ack"\)/ { pin = 1 } pin && /timing_type : setup_rising/ { setup = 1 } \
+	  setup && match($$0, /values\("-?[0-9.]+"\)/) { value = substr($$0, RSTART + 8, RLENGTH - 10); \
+	    $$0 = substr($$0, 1, RSTART - 1) sprintf("values(\"%.5f\")", value + 100) substr($$0, RSTART + RLENGTH); \
+	    pin = 0; setup = 0 } 1' \
+	  $(VIEWS_DIR)/scarban_bist_slow.lib > $(MODEL_FAULT_WORK)/scarban_bist_slow.lib
+	test "$$(diff $(VIEWS_DIR)/scarban_bist_slow.lib $(MODEL_FAULT_WORK)/scarban_bist_slow.lib | grep -c '^>')" = 1
+	$(call model_session,slow,flat,$(MODEL_FAULT_WORK))
+	if $(call model_session,slow,model,$(MODEL_FAULT_WORK),MODEL_LIB=$(MODEL_FAULT_WORK)/scarban_bist_slow.lib); \
+	  then cat $(MODEL_FAULT_WORK)/compare_slow.txt; echo "model_compare passed a model with an edited arc"; exit 1; fi
+	cat $(MODEL_FAULT_WORK)/compare_slow.txt
+	grep -q '^FAIL  slow     command_in   setup ' $(MODEL_FAULT_WORK)/compare_slow.txt
+	test "$$(grep -c '^FAIL' $(MODEL_FAULT_WORK)/compare_slow.txt)" = 1

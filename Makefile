@@ -53,6 +53,7 @@ ci: place function-placed place-gate place-gate-fault early check-floorplan chec
   scan-flop-proof
 include scripts/own.mk
 include formal/formal.mk
+include scripts/handoff.mk scripts/models.mk scripts/pinmap.mk
 
 # Die-grid feed points for sign-off's IR-drop analysis (DR-13)
 power-sources:

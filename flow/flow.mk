@@ -158,10 +158,15 @@ eco-report:
 
 # Hand-off views of the released block (7_eco)
 # Each timing model is written in a session of one corner (flow/views.tcl).
-# The SDC per mode is the project's own, which names ports and leaf pins
-# only. The platform has one set of extraction rules, so one SPEF serves
-# every corner.
+# The SDC of each mode is written out by scripts/handoff_sdc.tcl with its
+# reference pins named, so that it reads without the sign-off helper. The
+# platform has one set of extraction rules, so one SPEF serves every corner.
+# The checks of the set follow: the SDCs against the project's, the models
+# against the netlist and SPEF, and the pin map, each also on a bad input.
 VIEWS_DIR = $(FLOW_WORK)/views
+HANDOFF_VIEWS = scarban_bist.gds scarban_bist.lef scarban_bist.v scarban_bist.spef \
+	scarban_bist_slow.lib scarban_bist_typical.lib scarban_bist_fast.lib \
+	scarban_bist_func.sdc scarban_bist_shift.sdc scarban_bist_scan_chains.rpt
 
 views:
 	rm -rf $(VIEWS_DIR)
@@ -170,11 +175,19 @@ views:
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner \
 	    VIEWS_DIR=$(abspath $(VIEWS_DIR)) PROJECT_SDC_FILE=$(CURDIR)/constraints/func.sdc; done
 	for suffix in gds v spef; do cp $(FLOW_RESULTS)/7_eco.$$suffix $(VIEWS_DIR)/scarban_bist.$$suffix; done
-	for mode in func shift; do cp constraints/$$mode.sdc $(VIEWS_DIR)/scarban_bist_$$mode.sdc; done
-	set -e; for view in scarban_bist.gds scarban_bist.lef scarban_bist.v scarban_bist.spef \
-	    scarban_bist_slow.lib scarban_bist_typical.lib scarban_bist_fast.lib scarban_bist_func.sdc scarban_bist_shift.sdc; do \
+	cp $(FLOW_REPORTS)/scan_chains.rpt $(VIEWS_DIR)/scarban_bist_scan_chains.rpt
+	$(MAKE) handoff-sdc
+	set -e; for view in $(HANDOFF_VIEWS); do \
 	  test -s $(VIEWS_DIR)/$$view || { echo "views: $$view is missing or empty"; exit 1; }; done
 	set -e; for corner in slow typical fast; do \
 	  grep -q '^ *library *( *scarban_bist_'$$corner' *)' $(VIEWS_DIR)/scarban_bist_$$corner.lib || \
 	    { echo "views: scarban_bist_$$corner.lib has no library header"; exit 1; }; done
-	ls -l $(VIEWS_DIR)
+	cd $(VIEWS_DIR) && sha256sum $(HANDOFF_VIEWS) > SHA256SUMS && cat SHA256SUMS
+	status=0; \
+	$(MAKE) handoff-sdc-check || status=1; \
+	$(MAKE) handoff-sdc-check-fault || status=1; \
+	$(MAKE) model-compare || status=1; \
+	$(MAKE) model-compare-fault || status=1; \
+	$(MAKE) pin-map || status=1; \
+	$(MAKE) pin-map-fault || status=1; \
+	exit $$status

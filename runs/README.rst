@@ -111,3 +111,13 @@ typical-only timing view are estimates.
      - 0
      - 5,731
      - `p7_closure.rst <p7_closure.rst>`_
+   * - p9
+     - 9b4bdf2
+     - ``make signoff`` in one piece, SIGNOFF PASS with the lock compared
+     - +284.4
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 5,731
+     - `p9_signoff.rst <p9_signoff.rst>`_

@@ -205,7 +205,7 @@ Before and after
    * - hold buffers
      - 3,598 (4.56%)
      - 3,271 (4.16%)
-     - +8.2 psBUF
+     - 3,271 (4.16%)
    * - standard-cell area
      - 5,755.6 um2
      - 5,730.7 um2

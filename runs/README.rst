@@ -121,3 +121,13 @@ typical-only timing view are estimates.
      - 0
      - 5,731
      - `p9_signoff.rst <p9_signoff.rst>`_
+   * - p10
+     - 4f54525
+     - release 1.0: ``make signoff`` under ``--release`` and ``make views``, SIGNOFF PASS
+     - +284.4
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 5,731
+     - `p10_release.rst <p10_release.rst>`_

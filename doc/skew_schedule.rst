@@ -65,8 +65,8 @@ allocate stage closes without one.
      - -49.6
      - 65.5 / 10.5
 
-The measured offsets are from ``flow/clock_report.tcl`` on the layout of run p9 (``7_eco.odb``, after
-the ECO round, ``runs/p9_signoff.rst``) with the flow's extracted parasitics at SS (``make
+The measured offsets are from ``flow/clock_report.tcl`` on the layout of run p10, release 1.0 (``7_eco.odb``, after
+the ECO round) with the flow's extracted parasitics at SS (``make
 clock-report-final``). In that tree the register insertion is 278.9 ps (limit 350) and the register skew
 36.2 ps (limit 80), over 6,515 register clock pins with a mean arrival of 260.0 ps. The hold slacks are the worst over each macro's
 input pins, from ``scripts/sram_hold.tcl`` (``make sram-hold``), one OpenSTA session per corner on the

@@ -9,7 +9,8 @@ picture-final`` was run in the clone afterwards, for the picture.
 
 The flow inputs are those of run p9, and the layout is the same. The netlist has p9's checksum, the
 abstract, the timing models and the hand-off SDCs have the checksums of the views written from p7b's
-layout before this run, and the layout picture is the same byte for byte.
+layout before this run, and the layout picture (``runs/final.png``, ``make picture-final``) is the same
+byte for byte.
 
 Sign-off
 --------

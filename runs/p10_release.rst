@@ -70,6 +70,10 @@ and hold-buffer copies, the microcode SRAM's clock pin on the root (-166.1 ps), 
 budget 5 ps late, one that sources a file and one with a port the design lacks, a model with one arc
 100 ps late (only its row failed), and five damaged abstracts for the pin map.
 
+The FF clock report is new, and no make target damages its input. It was seen to fail by hand once, on
+a copy of p7b's layout with the microcode SRAM's clock pin cut (``FAIL  8 SRAM clock pins clocked, 9
+expected``), and it stops on a corner other than SS or FF.
+
 Hand-off SDCs
 -------------
 

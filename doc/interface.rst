@@ -340,7 +340,7 @@ Register map
      - FLAGS[N]
      - R
      - core
-     - [0] UNREP_PAGE, [1] NEWREP_PAGE, [2] UNREP_TEST
+     - [0] UNREP_PAGE, [1] NEWREP_PAGE, [2] UNREP_TEST, [3] FULL_DOMAIN
    * - 0xC08 + 0x80N
      - USED[N]
      - R
@@ -386,6 +386,9 @@ dS + POOL[d] + 1 and so on.
 
 *Results, pools and flags.* An APB read returns the register's value in some cycle during the access, so
 a read during a page returns a value of that page in progress. The order against the lane is free.
+FLAGS.FULL_DOMAIN is derived from the pools of the same cycle. Pools only rise between map clears, so
+once FLAGS[N] has read FULL_DOMAIN = 1, a later read of POOL[N][d] returns S for some d unless a map clear
+of the plane or a core reset came between.
 
 *Command port during a core reset.* ``arr_req`` falls from the third edge, and any acknowledge is ignored
 until the sequencer raises a new request. The controller's rule above keeps an old acknowledge away.
@@ -470,8 +473,23 @@ Opcodes 0xA to 0xE execute as NOP. Branch conditions, over the planes in PMASK a
      - some plane's FAILBITS is greater than LIMIT
    * - 4
      - ``arr_fail`` of the last acknowledged command has a bit set for a plane in PMASK
-   * - 5 to 7
+   * - 5
+     - some plane has a domain with no spare left (FLAGS.FULL_DOMAIN)
+   * - 6 and 7
      - never
+
+Condition 5 reads the pools in the cycle of the branch, page in progress or not. Once a domain is full,
+every further due column in it is unrepairable, so a test can stop early or raise its threshold. For
+example, after a read page on all four planes:
+
+.. code-block:: text
+
+   0x20  0x70000000  WAIT          results of every plane in PMASK final
+   0x21  0x85000040  BR 5, 0x40    some plane in PMASK has a full domain
+
+With negate set (0x8D000040) the jump is taken when no plane in PMASK has a full domain.
+Release 1.0 has no condition 5 (it never holds) and reads FLAGS[3] as 0. No register tells the releases
+apart, so microcode must not use conditions 5 to 7 as "never" or, negated, as "always".
 
 Instruction timing
 ~~~~~~~~~~~~~~~~~~
@@ -588,6 +606,12 @@ For every column of a read page:
 FAILBITS counts the page's differing bits. UNREP_PAGE, NEWREP_PAGE and FAILBITS are cleared when a read
 page starts. A map clear writes 0 to all 64 entries, clears USED, every POOL and UNREP_TEST. A count
 clear writes 0 to all 256 words. Neither SRAM has a reset, so microcode clears both before a test.
+
+FULL_DOMAIN of plane N is 1 while some domain d < D has POOL[N][d] = S (8 at D = 8), that is, while
+one of its domains has granted its last spare. It rises on the edge that writes that pool, the allocate
+edge s+2 of the beat sampled at edge s, also when that beat's four grants fill the domain together. It
+falls with the pools, at edge m+2 of a CLR with the map bit (the first clear edge) or at a core reset, and
+is 0 after reset.
 
 .. list-table:: Map entry
    :header-rows: 1

@@ -159,6 +159,17 @@ address is the next PC, so a taken branch costs no cycle, and a stalled instruct
 address to keep the output. An APB read of the microcode during a stall would replace that output, so
 every microcode access while the sequencer runs ends with PSLVERR.
 
+Release 1.1 adds FULL_DOMAIN, one bit a lane, for branch condition 5 and FLAGS[3]. Each allocator
+compares its D pool counts with S and ORs the results (at D = 8, eight 4-bit compares and an 8-input OR
+beside the pool registers). The four bits run to the sequencer, where they meet PMASK ahead of the
+condition select, and to the FLAGS read value in the register block. The new path starts at a pool
+register, crosses up to about 80 um of the die to the sequencer and joins the branch decision, and ends at
+the microcode SRAM's address pins. It has the start and end points of condition 3 (FAILBITS against
+LIMIT), with shallower logic, and condition 3 met timing in release 1.0. Note that the SRAM's clock is
+scheduled about 60 ps early, which this path loses, while the SRAM-to-SRAM loop through the instruction
+does not. No register is added. The change went in as an ECO on release 1.0's
+routed layout (*Scarban-BIST ECO 1*).
+
 The APB bridge holds CTRL and STATUS and reaches everything else through a four-phase request and
 acknowledge. Address and data are held while the request is high, and the core's read data while its
 acknowledge is high, so only the request, the acknowledge and four status levels cross by synchronizer.

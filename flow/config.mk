@@ -17,7 +17,9 @@ export ADDITIONAL_LIBS = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_HOME)/asap7/l
 
 # Synthesis
 REPAIR_DOMAINS ?= 8
-export VERILOG_FILES           = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v))
+# RTL_DIR points at a patched copy for an ECO's resynthesis
+RTL_DIR ?= $(PROJECT_ROOT)/rtl
+export VERILOG_FILES           = $(sort $(wildcard $(RTL_DIR)/*.v))
 export VERILOG_TOP_PARAMS      = REPAIR_DOMAINS $(REPAIR_DOMAINS)
 export SDC_FILE                = $(PROJECT_ROOT)/constraints/flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS  = 1250

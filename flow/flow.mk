@@ -5,6 +5,9 @@ REPAIR_DOMAINS ?= 8
 FLOW_RESULTS    = $(FLOW_WORK)/results/asap7/scarban_bist/base
 FLOW_REPORTS    = $(FLOW_WORK)/reports/asap7/scarban_bist/base
 
+# The released layout: release 1.1, ECO 1 on release 1.0's 7_eco
+RELEASED ?= 8_eco1
+
 # The platform assigns DONT_USE_CELLS outright, so DFFHQx4 (which has no scan
 # twin) can only be added from make's command line, with the platform's list.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
@@ -92,14 +95,15 @@ clock-report:
 
 clock-report-final:
 	mkdir -p $(FLOW_REPORTS)
-	FLOW_DB=$(FLOW_RESULTS)/7_eco.odb FLOW_SPEF=$(FLOW_RESULTS)/7_eco.spef FLOW_REPORT=$(FLOW_REPORTS)/7_clock_tree.rpt \
+	FLOW_DB=$(FLOW_RESULTS)/$(RELEASED).odb FLOW_SPEF=$(FLOW_RESULTS)/$(RELEASED).spef \
+	  FLOW_REPORT=$(FLOW_REPORTS)/$(RELEASED)_clock_tree.rpt \
 	  openroad -no_init -exit flow/clock_report.tcl
 
 # The same at FF, for the die's clock plan
 clock-report-final-ff:
 	mkdir -p $(FLOW_REPORTS)
-	FLOW_CORNER=FF FLOW_DB=$(FLOW_RESULTS)/7_eco.odb FLOW_SPEF=$(FLOW_RESULTS)/7_eco.spef \
-	  FLOW_REPORT=$(FLOW_REPORTS)/7_clock_tree_ff.rpt openroad -no_init -exit flow/clock_report.tcl
+	FLOW_CORNER=FF FLOW_DB=$(FLOW_RESULTS)/$(RELEASED).odb FLOW_SPEF=$(FLOW_RESULTS)/$(RELEASED).spef \
+	  FLOW_REPORT=$(FLOW_REPORTS)/$(RELEASED)_clock_tree_ff.rpt openroad -no_init -exit flow/clock_report.tcl
 
 # The microcode SRAM's clock pin is moved onto the tree's root in a copy of
 # the database. The report must fail on its offset.
@@ -128,9 +132,9 @@ routed_figures = set -e; for mode in func shift; do for corner in slow fast; do 
 sram-hold:
 	mkdir -p $(FLOW_REPORTS)
 	set -e; for corner in SS FF; do \
-	  FLOW_DB=$(FLOW_RESULTS)/7_eco.odb FLOW_SPEF=$(FLOW_RESULTS)/7_eco.spef CORNER=$$corner \
-	    openroad -no_init -exit scripts/sram_hold.tcl > $(FLOW_REPORTS)/7_sram_hold_$$corner.rpt; \
-	  grep -E "^$$corner  " $(FLOW_REPORTS)/7_sram_hold_$$corner.rpt; done
+	  FLOW_DB=$(FLOW_RESULTS)/$(RELEASED).odb FLOW_SPEF=$(FLOW_RESULTS)/$(RELEASED).spef CORNER=$$corner \
+	    openroad -no_init -exit scripts/sram_hold.tcl > $(FLOW_REPORTS)/$(RELEASED)_sram_hold_$$corner.rpt; \
+	  grep -E "^$$corner  " $(FLOW_REPORTS)/$(RELEASED)_sram_hold_$$corner.rpt; done
 
 route-report:
 	$(call routed_figures,6_final,5_route_drc.rpt)
@@ -155,6 +159,38 @@ eco:
 
 eco-report:
 	$(call routed_figures,7_eco,7_eco_drc.rpt)
+
+# ECO 1 (release 1.1)
+# The change's RTL, model and bench are a patch on release 1.0's, applied to
+# a copy. The copy's RTL is synthesized alone, for the equivalence check,
+# and eco1.tcl edits release 1.0's 7_eco into the fill stage of the eco1
+# variant, whose report and GDS steps then run as for the base flow.
+ECO1_SOURCES = build/eco1/src
+ECO1_SYNTH   = build/eco1/flow
+ECO1_RESULTS = $(FLOW_WORK)/results/asap7/scarban_bist/eco1
+
+.PHONY: eco1-sources eco1-synth eco1 eco1-report
+
+eco1-sources:
+	rm -rf $(ECO1_SOURCES)
+	mkdir -p $(ECO1_SOURCES)
+	cp -r rtl model tb tests $(ECO1_SOURCES)/
+	patch -p1 -s -d $(ECO1_SOURCES) --no-backup-if-mismatch < eco/eco1.patch
+
+eco1-synth: eco1-sources
+	$(ORFS) WORK_HOME=$(abspath $(ECO1_SYNTH)) RTL_DIR=$(abspath $(ECO1_SOURCES))/rtl synth
+
+eco1:
+	rm -rf $(ECO1_RESULTS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco1.tcl RUN_LOG_NAME_STEM=8_eco1 \
+	  ECO_RESULTS_DIR=$(abspath $(ECO1_RESULTS)) ECO1_START=$(abspath $(FLOW_RESULTS))/7_eco
+	test -s $(ECO1_RESULTS)/6_1_fill.odb
+	cp $(ECO1_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=eco1 do-6_report do-gds
+	for suffix in odb gds spef sdc v def; do cp $(ECO1_RESULTS)/6_final.$$suffix $(FLOW_RESULTS)/8_eco1.$$suffix; done
+
+eco1-report:
+	$(call routed_figures,8_eco1,8_eco1_drc.rpt)
 
 # Hand-off views of the released block (7_eco)
 # Each timing model is written in a session of one corner (flow/views.tcl).

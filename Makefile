@@ -2,23 +2,27 @@
 SHELL := /bin/bash
 ROOT := $(CURDIR)
 SIGNOFF_CONFIG := signoff/scarban_bist.toml
+SIGNOFF_ECO1 := signoff/scarban_bist_eco1.toml
 
-.PHONY: all bench function function-placed early ci picture place-gate place-gate-fault power-sources signoff proofs
+.PHONY: all bench function function-placed early ci picture place-gate place-gate-fault power-sources signoff proofs \
+	signoff-1.0 own-checks-released
 
 all: place
 
-# Bench, design rules, coverage and mutants on the RTL alone
-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+# Bench, design rules, coverage and mutants on the RTL alone: release 1.1,
+# eco/eco1.patch applied to a copy of release 1.0's sources
+bench: eco1-sources
+	signoff run $(SIGNOFF_ECO1) --only lock,design,bench --out build/signoff/bench
 
-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+function: eco1-sources
+	signoff run $(SIGNOFF_ECO1) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # The locked goals need the bench's figures and a layout's areas in one run,
-# so CI judges them with the placed database standing in for the final one.
+# so CI judges them with release 1.0's placed database standing in for the
+# final one, and release 1.0's bench.
 function-placed:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,goals,coverage,mutants,placement \
-	  -D final=3_place --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,goals,placement \
+	  -D final=3_place --out build/signoff/function_placed
 
 include flow/flow.mk
 
@@ -49,7 +53,7 @@ early:
 
 # Continuous integration: flow through placement, then bench, mutants and
 # goals, then the gates on the placed database
-ci: place function-placed place-gate place-gate-fault early check-floorplan check-floorplan-fault own-checks-fault \
+ci: place function function-placed place-gate place-gate-fault early check-floorplan check-floorplan-fault own-checks-fault \
   scan-flop-proof
 include scripts/own.mk
 include formal/formal.mk
@@ -59,31 +63,53 @@ include scripts/handoff.mk scripts/models.mk scripts/pinmap.mk
 power-sources:
 	FLOW_DB=$(FLOW_RESULTS)/3_place.odb OUT=signoff/power_sources.toml openroad -no_init -exit scripts/power_sources.tcl
 
-# Full rebuild and sign-off: synthesis to GDS, the ECO round on the routed
-# database (7_eco, the released layout), the project's own checks on it, each
-# also on its damaged copy where it must fail, then every sign-off check. Own
+# Full rebuild and sign-off of release 1.1: synthesis to GDS of release
+# 1.0, its ECO round (7_eco, release 1.0's layout), ECO 1 on that layout
+# (8_eco1), the project's own checks on it, each also on its damaged copy
+# where it must fail, then every sign-off check of scarban_bist-eco1. Own
 # checks that miss do not stop the sign-off run, but make still fails at the
 # end. SIGNOFF_FLAGS passes options to the sign-off run, such as --release
 # for the release bars.
 SIGNOFF_FLAGS ?=
+
 signoff: final
 	$(MAKE) eco
+	$(MAKE) eco1-synth
+	$(MAKE) eco1
 	status=0; \
-	$(MAKE) own-checks OWN_DB=$(FLOW_RESULTS)/7_eco.odb || status=1; \
-	$(MAKE) own-checks-fault OWN_DB=$(FLOW_RESULTS)/7_eco.odb || status=1; \
-	$(MAKE) check-floorplan FLOORPLAN_DB=$(FLOW_RESULTS)/7_eco.odb || status=1; \
+	$(MAKE) own-checks-released || status=1; \
+	$(MAKE) eco1-report || status=1; \
+	$(MAKE) eco1-fillers || status=1; \
+	$(MAKE) eco1-fillers-fault || status=1; \
+	signoff run $(SIGNOFF_ECO1) $(SIGNOFF_FLAGS) --out build/signoff/scarban_bist_eco1 || status=1; \
+	exit $$status
+
+# Release 1.0 alone, as it was signed off: its layout, its own checks and
+# scarban_bist.toml
+signoff-1.0: final
+	$(MAKE) eco
+	status=0; \
+	$(MAKE) own-checks-released RELEASED=7_eco || status=1; \
+	$(MAKE) eco-report || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/scarban_bist || status=1; \
+	exit $$status
+
+# Own checks on the released layout
+own-checks-released:
+	status=0; \
+	$(MAKE) own-checks OWN_DB=$(FLOW_RESULTS)/$(RELEASED).odb || status=1; \
+	$(MAKE) own-checks-fault OWN_DB=$(FLOW_RESULTS)/$(RELEASED).odb || status=1; \
+	$(MAKE) check-floorplan FLOORPLAN_DB=$(FLOW_RESULTS)/$(RELEASED).odb || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) clock-report-final || status=1; \
 	$(MAKE) clock-report-final-ff || status=1; \
 	$(MAKE) clock-report-fault || status=1; \
 	$(MAKE) sram-hold || status=1; \
 	$(MAKE) route-report || status=1; \
-	$(MAKE) eco-report || status=1; \
 	$(MAKE) hold-report || status=1; \
 	$(MAKE) scan-flop-proof || status=1; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/scarban_bist || status=1; \
 	exit $$status
 
 # Layout picture of the routed design, for runs/
 picture-final:
-	klayout -zz -rd def=$(FLOW_RESULTS)/7_eco.def -rd png=runs/final.png -r scripts/layout_picture.py
+	klayout -zz -rd def=$(FLOW_RESULTS)/$(RELEASED).def -rd png=runs/final.png -rd mark=eco1_ -r scripts/layout_picture.py

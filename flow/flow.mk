@@ -169,7 +169,7 @@ ECO1_SOURCES = build/eco1/src
 ECO1_SYNTH   = build/eco1/flow
 ECO1_RESULTS = $(FLOW_WORK)/results/asap7/scarban_bist/eco1
 
-.PHONY: eco1-sources eco1-synth eco1 eco1-report
+.PHONY: eco1-sources eco1-synth eco1 eco1-report eco1-fillers eco1-fillers-fault
 
 eco1-sources:
 	rm -rf $(ECO1_SOURCES)
@@ -191,6 +191,21 @@ eco1:
 
 eco1-report:
 	$(call routed_figures,8_eco1,8_eco1_drc.rpt)
+
+# The fillers under the new cells are the only start cells that may go, and
+# the sign-off configuration names each. The check must fail on a list with
+# one filler more.
+eco1-fillers:
+	python3 scripts/frozen_except.py signoff/scarban_bist_eco1.toml $(ECO1_RESULTS)/removed_fillers.txt
+
+eco1-fillers-fault:
+	mkdir -p $(FLOW_WORK)/fault
+	cp $(ECO1_RESULTS)/removed_fillers.txt $(FLOW_WORK)/fault/removed_fillers.txt
+	echo FILLER_extra >> $(FLOW_WORK)/fault/removed_fillers.txt
+	if python3 scripts/frozen_except.py signoff/scarban_bist_eco1.toml $(FLOW_WORK)/fault/removed_fillers.txt \
+	  > $(FLOW_WORK)/fault/fillers.log; then cat $(FLOW_WORK)/fault/fillers.log; \
+	  echo "frozen_except passed a filler that the configuration does not name"; exit 1; fi
+	grep '^FAIL  removed but not excepted: FILLER_extra' $(FLOW_WORK)/fault/fillers.log
 
 # Hand-off views of the released block (7_eco)
 # Each timing model is written in a session of one corner (flow/views.tcl).

@@ -1,10 +1,10 @@
-# Hand-off SDCs of the released layout (7_eco) and their check
+# Hand-off SDCs of the released layout and their check
 
 FLOW_WORK    ?= build/flow
 FLOW_RESULTS ?= $(FLOW_WORK)/results/asap7/scarban_bist/base
 VIEWS_DIR    ?= $(FLOW_WORK)/views
 
-HANDOFF_DB        ?= $(FLOW_RESULTS)/7_eco.odb
+HANDOFF_DB        ?= $(FLOW_RESULTS)/$(RELEASED).odb
 HANDOFF_SPEF      ?= $(HANDOFF_DB:.odb=.spef)
 HANDOFF_NETLIST   ?= $(VIEWS_DIR)/scarban_bist.v
 HANDOFF_VIEW_SPEF ?= $(VIEWS_DIR)/scarban_bist.spef

@@ -1,5 +1,5 @@
 # Layout picture of a DEF, with the kit's LEFs, for the README and run records
-# Run as: klayout -zz -rd def=IN.def -rd png=OUT.png -r scripts/layout_picture.py
+# Run as: klayout -zz -rd def=IN.def -rd png=OUT.png [-rd mark=PREFIX] -r scripts/layout_picture.py
 import glob
 import os
 
@@ -13,10 +13,35 @@ lefs += [platform + name + ".lef" for name in ("fakeram7_256x32", "fakeram_256x6
 options = pya.LoadLayoutOptions()
 options.lefdef_config.lef_files = lefs
 options.lefdef_config.macro_resolution_mode = 1
+options.lefdef_config.produce_inst_names = True
+options.lefdef_config.inst_property_name = "name"
 
 view = pya.LayoutView()
 view.load_layout(def_file := globals()["def"], options, True)
 view.max_hier()
 view.zoom_fit()
+
+# Cells whose names start with the prefix, each framed 1 um wider so that
+# a single gate shows at this scale
+prefix = globals().get("mark", "")
+markers = []
+if prefix:
+    layout = view.cellview(0).layout()
+    top = view.cellview(0).cell
+    for inst in top.each_inst():
+        name = inst.property("name")
+        if name is None or not str(name).startswith(prefix):
+            continue
+        box = inst.dbbox().enlarged(1.0, 1.0)
+        marker = pya.Marker(view)
+        marker.set_box(box)
+        marker.color = 0xff2020
+        marker.frame_color = 0xff2020
+        marker.line_width = 2
+        marker.dither_pattern = 0
+        markers.append(marker)
+    if not markers:
+        raise SystemExit(f"layout_picture: no cell named {prefix}* in {def_file}")
+
 view.save_image(png, 900, 600)
-print(f"layout_picture: {def_file} -> {png}")
+print(f"layout_picture: {def_file} -> {png}, {len(markers)} cells marked")

@@ -104,7 +104,7 @@ vt-hold-fault:
 
 # Hold buffers by class and by the sign-off setting that needs them, one
 # openroad session for each mode and corner, then the table
-HOLD_DB   ?= $(FLOW_RESULTS)/7_eco.odb
+HOLD_DB   ?= $(FLOW_RESULTS)/$(RELEASED).odb
 HOLD_SPEF ?= $(HOLD_DB:.odb=.spef)
 HOLD_WORK ?= build/hold
 

@@ -470,10 +470,13 @@ set_dont_touch [get_cells *]
 unset_dont_touch [get_cells $new_names]
 set_dont_touch [get_nets *]
 unset_dont_touch [get_nets $edited_nets]
+# Hold is not repaired here: with placement estimates the start layout
+# reads about 400 hold misses that its SPEF does not have, and repair would
+# insert buffers on start nets. The new paths begin at registers or at the
+# microcode SRAM and pass at least five gates.
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 5 -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]
 

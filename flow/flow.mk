@@ -192,20 +192,29 @@ eco1:
 eco1-report:
 	$(call routed_figures,8_eco1,8_eco1_drc.rpt)
 
-# The fillers under the new cells are the only start cells that may go, and
-# the sign-off configuration names each. The check must fail on a list with
-# one filler more.
+# ECO 1 may remove only the fillers under its new cells. The check must fail
+# on a copy of the ECO layout with one more filler removed, far from them.
+ECO1_FILLERS = $(FLOW_WORK)/eco1_fillers
+
 eco1-fillers:
-	python3 scripts/frozen_except.py signoff/scarban_bist_eco1.toml $(ECO1_RESULTS)/removed_fillers.txt
+	mkdir -p $(ECO1_FILLERS)
+	FILLERS_START=$(FLOW_RESULTS)/7_eco.odb FILLERS_LIST=$(ECO1_FILLERS)/start.txt \
+	  openroad -no_init -exit scripts/eco1_fillers.tcl
+	FILLERS_FINAL=$(FLOW_RESULTS)/8_eco1.odb FILLERS_LIST=$(ECO1_FILLERS)/start.txt \
+	  openroad -no_init -exit scripts/eco1_fillers.tcl | tee $(ECO1_FILLERS)/check.log
+	grep -q '^PASS  ' $(ECO1_FILLERS)/check.log
 
 eco1-fillers-fault:
-	mkdir -p $(FLOW_WORK)/fault
-	cp $(ECO1_RESULTS)/removed_fillers.txt $(FLOW_WORK)/fault/removed_fillers.txt
-	echo FILLER_extra >> $(FLOW_WORK)/fault/removed_fillers.txt
-	if python3 scripts/frozen_except.py signoff/scarban_bist_eco1.toml $(FLOW_WORK)/fault/removed_fillers.txt \
-	  > $(FLOW_WORK)/fault/fillers.log; then cat $(FLOW_WORK)/fault/fillers.log; \
-	  echo "frozen_except passed a filler that the configuration does not name"; exit 1; fi
-	grep '^FAIL  removed but not excepted: FILLER_extra' $(FLOW_WORK)/fault/fillers.log
+	mkdir -p $(ECO1_FILLERS)
+	echo 'read_db $(FLOW_RESULTS)/8_eco1.odb; set block [ord::get_db_block]; \
+	  foreach inst [$$block getInsts] { if {[[$$inst getMaster] getType] eq "CORE_SPACER" \
+	    && [lindex [$$inst getLocation] 1] < 20000} { odb::dbInst_destroy $$inst; break } }; \
+	  write_db $(ECO1_FILLERS)/damaged.odb' > $(ECO1_FILLERS)/damage.tcl
+	openroad -no_init -exit $(ECO1_FILLERS)/damage.tcl
+	if FILLERS_FINAL=$(ECO1_FILLERS)/damaged.odb FILLERS_LIST=$(ECO1_FILLERS)/start.txt \
+	  openroad -no_init -exit scripts/eco1_fillers.tcl > $(ECO1_FILLERS)/fault.log 2>&1; \
+	  then cat $(ECO1_FILLERS)/fault.log; echo "eco1_fillers passed a filler removed with no cell over it"; exit 1; fi
+	grep '^FAIL  filler' $(ECO1_FILLERS)/fault.log
 
 # Hand-off views of the released block (7_eco)
 # Each timing model is written in a session of one corner (flow/views.tcl).

@@ -17,11 +17,12 @@ synth = "build/eco1/flow/results/asap7/scarban_bist/base/1_2_yosys.v"
 odb = "build/$work/results/asap7/scarban_bist/base/$final.odb"
 gds = "build/$work/results/asap7/scarban_bist/base/$final.gds"
 
+# The frozen check leaves filler cells out, so the fillers that ECO 1
+# removes under its new cells need no exception. make eco1-fillers checks
+# that it removed no other.
 [frozen]
 start = "build/$work/results/asap7/scarban_bist/base/7_eco.odb"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = []
-reason = "the ECO removes only the filler cells under its new cells (flow/eco1.tcl lists them in removed_fillers.txt)"
 
 # ECO size against release 1.0's layout of about 41,600 nets
 [[goal]]

@@ -49,8 +49,8 @@
       "+test=repair",
       "+test=latency+map_reads",
       "+test=stalls",
-      "+test=resets",
-      "+test=reset_traffic",
+      "+test=resets+reset_traffic",
+      "+test=full_branch+full_reads+full_reset",
       "+test=reset_sweep",
       "+test=apb_errors",
       "+test=random +seed=1",

@@ -14,7 +14,6 @@ options = pya.LoadLayoutOptions()
 options.lefdef_config.lef_files = lefs
 options.lefdef_config.macro_resolution_mode = 1
 options.lefdef_config.produce_inst_names = True
-options.lefdef_config.inst_property_name = "name"
 
 view = pya.LayoutView()
 view.load_layout(def_file := globals()["def"], options, True)
@@ -29,7 +28,8 @@ if prefix:
     layout = view.cellview(0).layout()
     top = view.cellview(0).cell
     for inst in top.each_inst():
-        name = inst.property("name")
+        # The DEF reader keeps each instance name under property 1
+        name = inst.property(1)
         if name is None or not str(name).startswith(prefix):
             continue
         box = inst.dbbox().enlarged(1.0, 1.0)

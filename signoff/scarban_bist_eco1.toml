@@ -100,9 +100,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from the core tree to the APB tree"
 
-# Condition 5 reading plane 0 alone must not pass
+# Condition 5 reading plane 0 alone must not pass. The fault edits the ECO's
+# patch, and the build applies it to a fresh copy of the sources.
 [[fault]]
 patch = "eco/faults/cond5_one_plane.patch"
+build = "make eco1-sources"
 fails = "bench"
 
 [[allow]]

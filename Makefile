@@ -53,7 +53,7 @@ early:
 
 # Continuous integration: flow through placement, then bench, mutants and
 # goals, then the gates on the placed database
-ci: place function function-placed place-gate place-gate-fault early check-floorplan check-floorplan-fault own-checks-fault \
+ci: place function bench-d16 function-placed place-gate place-gate-fault early check-floorplan check-floorplan-fault own-checks-fault \
   scan-flop-proof
 include scripts/own.mk
 include formal/formal.mk
@@ -81,6 +81,8 @@ signoff: final
 	$(MAKE) eco1-report || status=1; \
 	$(MAKE) eco1-fillers || status=1; \
 	$(MAKE) eco1-fillers-fault || status=1; \
+	$(MAKE) bench-d16 || status=1; \
+	$(MAKE) bench-d16-fault || status=1; \
 	signoff run $(SIGNOFF_ECO1) $(SIGNOFF_FLAGS) --out build/signoff/scarban_bist_eco1 || status=1; \
 	exit $$status
 

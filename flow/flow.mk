@@ -189,6 +189,7 @@ eco1:
 	$(ORFS) FLOW_VARIANT=eco1 do-6_report do-gds
 	for suffix in odb gds spef sdc v def; do cp $(ECO1_RESULTS)/6_final.$$suffix $(FLOW_RESULTS)/8_eco1.$$suffix; done
 
+eco1-report: export FLOW_THROUGH = eco1_*
 eco1-report:
 	$(call routed_figures,8_eco1,8_eco1_drc.rpt)
 

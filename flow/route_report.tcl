@@ -121,3 +121,15 @@ report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
 report_checks -path_delay max -fields {slew cap fanout}
 report_checks -path_delay min -fields {slew cap fanout}
+
+# Paths through an ECO's cells
+if {[info exists ::env(FLOW_THROUGH)] && $::env(FLOW_THROUGH) ne ""} {
+  set through [get_pins -of_objects [get_cells $::env(FLOW_THROUGH)] -filter "direction == output"]
+  if {[llength $through] == 0} {
+    error "route_report: no cell matches $::env(FLOW_THROUGH)"
+  }
+  puts "Paths through $::env(FLOW_THROUGH), [llength $through] cell outputs"
+  report_checks -path_delay max -through $through -group_path_count 5 -endpoint_path_count 1 -format end
+  report_checks -path_delay min -through $through -group_path_count 5 -endpoint_path_count 1 -format end
+  report_checks -path_delay max -through $through
+}

@@ -152,3 +152,40 @@ scan-flop-proof:
 	  then echo "scan-flop-proof: passed with SE low, where D must matter"; exit 1; fi
 	grep -q 'proof did fail' $(SCAN_FLOP_WORK)/capture.log
 	echo "scan-flop-proof: SE low gives a counterexample, as it must"
+
+# The full-domain test at 16 repair domains
+# The sign-off bench builds the design at 8 domains. The bench takes 16 from
+# a define, and must then still pass, and fail with condition 5 cut to plane 0.
+BENCH16_WORK ?= build/bench_d16
+BENCH16_TEST  = +test=full_branch+full_reads+full_reset +period_ns=1.25
+bench16_build = rm -rf $(2) && mkdir -p $(2) && \
+	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DSCARBAN_REPAIR_DOMAINS=16 --Mdir $(2)/obj --cc --main --exe \
+	  --prefix Vbench --top-module scarban_bist_tb -o bench --x-initial unique --x-assign unique \
+	  -I$(1)/tb -I$(1)/model $(wildcard rtl/sram/*.v) $(sort $(wildcard $(1)/rtl/*.v)) \
+	  $(1)/model/scarban_model.sv $(1)/tb/page_buffer.sv $(1)/tb/array_controller.sv $(1)/tb/apb_master.sv \
+	  $(1)/tb/scarban_bist_tb.sv > $(2)/build.log 2>&1 && \
+	make -s -C $(2)/obj -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 >> $(2)/build.log 2>&1 || \
+	{ tail -20 $(2)/build.log; echo "bench-d16: build in $(2) failed"; exit 1; }
+
+.PHONY: bench-d16 bench-d16-fault
+
+bench-d16: eco1-sources
+	$(call bench16_build,$(ECO1_SOURCES),$(BENCH16_WORK))
+	timeout 600 $(BENCH16_WORK)/obj/bench $(BENCH16_TEST) > $(BENCH16_WORK)/run.log 2>&1 || \
+	  { tail -20 $(BENCH16_WORK)/run.log; echo "bench-d16: run failed"; exit 1; }
+	! grep 'BENCH FAIL' $(BENCH16_WORK)/run.log
+	grep 'BENCH PASS' $(BENCH16_WORK)/run.log
+
+bench-d16-fault:
+	rm -rf $(BENCH16_WORK)_fault
+	mkdir -p $(BENCH16_WORK)_fault/src
+	cp -r rtl model tb tests $(BENCH16_WORK)_fault/src/
+	cp eco/eco1.patch $(BENCH16_WORK)_fault/eco1.patch
+	patch -s -d $(BENCH16_WORK)_fault --no-backup-if-mismatch eco1.patch < eco/faults/cond5_one_plane.patch
+	patch -p1 -s -d $(BENCH16_WORK)_fault/src --no-backup-if-mismatch < $(BENCH16_WORK)_fault/eco1.patch
+	$(call bench16_build,$(BENCH16_WORK)_fault/src,$(BENCH16_WORK)_fault/sim)
+	timeout 600 $(BENCH16_WORK)_fault/sim/obj/bench $(BENCH16_TEST) > $(BENCH16_WORK)_fault/run.log 2>&1 || true
+	if grep -q 'BENCH PASS' $(BENCH16_WORK)_fault/run.log; \
+	  then tail -5 $(BENCH16_WORK)_fault/run.log; echo "bench-d16 passed condition 5 cut to plane 0"; exit 1; fi
+	grep 'BENCH FAIL' $(BENCH16_WORK)_fault/run.log

@@ -217,36 +217,55 @@ eco1-fillers-fault:
 	  then cat $(ECO1_FILLERS)/fault.log; echo "eco1_fillers passed a filler removed with no cell over it"; exit 1; fi
 	grep '^FAIL  filler' $(ECO1_FILLERS)/fault.log
 
-# Hand-off views of the released block (7_eco)
-# Each timing model is written in a session of one corner (flow/views.tcl).
-# The SDC of each mode is written out by scripts/handoff_sdc.tcl with its
-# reference pins named, so that it reads without the sign-off helper. The
-# platform has one set of extraction rules, so one SPEF serves every corner.
-# The checks of the set follow: the SDCs against the project's, the models
-# against the netlist and SPEF, and the pin map, each also on a bad input.
-VIEWS_DIR = $(FLOW_WORK)/views
-HANDOFF_VIEWS = scarban_bist.gds scarban_bist.lef scarban_bist.v scarban_bist.spef \
-	scarban_bist_slow.lib scarban_bist_typical.lib scarban_bist_fast.lib \
+# Hand-off views of the released block (RELEASED, or VIEWS_STEM)
+# Each corner's timing models are a late and an early library, which the die
+# reads with read_liberty -max and -min. flow/views.tcl writes the model of
+# write_timing_model and times the input checks in a session of that corner
+# alone, scripts/output_arcs.tcl times the outputs in an sta session for each
+# port load, and scripts/timing_models.py writes the two libraries. The SDC of each mode is written out by
+# scripts/handoff_sdc.tcl with its reference pins named, so that it reads
+# without the sign-off helper. The platform has one set of extraction rules,
+# so one SPEF serves every corner. The checks of the set follow: the SDCs
+# against the project's, the models against the netlist and SPEF, and the
+# pin map, each also on a bad input.
+VIEWS_DIR   = $(FLOW_WORK)/views
+VIEWS_ARCS  = $(FLOW_WORK)/views_arcs
+VIEWS_STEM ?= $(RELEASED)
+VIEWS_DB    = $(FLOW_RESULTS)/$(VIEWS_STEM).odb
+# Output loads of the models' tables, as multiples of the SDC's 5 fF
+VIEWS_LOAD_FACTORS = 0.25 1 4 16
+MODEL_VIEWS = $(foreach corner,slow typical fast,scarban_bist_$(corner)_late.lib scarban_bist_$(corner)_early.lib)
+HANDOFF_VIEWS = scarban_bist.gds scarban_bist.lef scarban_bist.v scarban_bist.spef $(MODEL_VIEWS) \
 	scarban_bist_func.sdc scarban_bist_shift.sdc scarban_bist_scan_chains.rpt
 
 views:
-	rm -rf $(VIEWS_DIR)
-	mkdir -p $(VIEWS_DIR)
+	rm -rf $(VIEWS_DIR) $(VIEWS_ARCS)
+	mkdir -p $(VIEWS_DIR) $(VIEWS_ARCS)
 	set -e; for corner in slow typical fast; do \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner \
-	    VIEWS_DIR=$(abspath $(VIEWS_DIR)) PROJECT_SDC_FILE=$(CURDIR)/constraints/func.sdc; done
-	for suffix in gds v spef; do cp $(FLOW_RESULTS)/7_eco.$$suffix $(VIEWS_DIR)/scarban_bist.$$suffix; done
+	    VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_ARCS=$(abspath $(VIEWS_ARCS)) VIEWS_STEM=$(VIEWS_STEM) \
+	    PROJECT_SDC_FILE=$(CURDIR)/constraints/func.sdc; \
+	  for factor in $(VIEWS_LOAD_FACTORS); do \
+	    OUTPUT_CORNER=$$corner OUTPUT_LOAD_FACTOR=$$factor OUTPUT_NETLIST=$(FLOW_RESULTS)/$(VIEWS_STEM).v \
+	      OUTPUT_SPEF=$(FLOW_RESULTS)/$(VIEWS_STEM).spef VIEWS_ARCS=$(VIEWS_ARCS) \
+	      timeout 900 sta -no_init -no_splash -threads 4 -exit scripts/output_arcs.tcl \
+	      > $(VIEWS_ARCS)/output_arcs_$${corner}_$$factor.log 2>&1 || \
+	      { tail -n 20 $(VIEWS_ARCS)/output_arcs_$${corner}_$$factor.log; exit 1; }; done; \
+	  python3 scripts/timing_models.py $(VIEWS_ARCS)/scarban_bist_$$corner.lib $(VIEWS_ARCS)/scarban_bist_$$corner.arcs \
+	    $(foreach factor,$(VIEWS_LOAD_FACTORS),$(VIEWS_ARCS)/scarban_bist_$${corner}_load_$(factor).arcs) \
+	    --late $(VIEWS_DIR)/scarban_bist_$${corner}_late.lib --early $(VIEWS_DIR)/scarban_bist_$${corner}_early.lib; done
+	for suffix in gds v spef; do cp $(FLOW_RESULTS)/$(VIEWS_STEM).$$suffix $(VIEWS_DIR)/scarban_bist.$$suffix; done
 	cp $(FLOW_REPORTS)/scan_chains.rpt $(VIEWS_DIR)/scarban_bist_scan_chains.rpt
-	$(MAKE) handoff-sdc
+	$(MAKE) handoff-sdc HANDOFF_DB=$(VIEWS_DB)
 	set -e; for view in $(HANDOFF_VIEWS); do \
 	  test -s $(VIEWS_DIR)/$$view || { echo "views: $$view is missing or empty"; exit 1; }; done
-	set -e; for corner in slow typical fast; do \
-	  grep -q '^ *library *( *scarban_bist_'$$corner' *)' $(VIEWS_DIR)/scarban_bist_$$corner.lib || \
-	    { echo "views: scarban_bist_$$corner.lib has no library header"; exit 1; }; done
+	set -e; for view in $(MODEL_VIEWS); do \
+	  grep -q '^ *library *( *'$${view%.lib}' *)' $(VIEWS_DIR)/$$view || \
+	    { echo "views: $$view has no library header of its name"; exit 1; }; done
 	cd $(VIEWS_DIR) && sha256sum $(HANDOFF_VIEWS) > SHA256SUMS && cat SHA256SUMS
 	status=0; \
-	$(MAKE) handoff-sdc-check || status=1; \
-	$(MAKE) handoff-sdc-check-fault || status=1; \
+	$(MAKE) handoff-sdc-check HANDOFF_DB=$(VIEWS_DB) || status=1; \
+	$(MAKE) handoff-sdc-check-fault HANDOFF_DB=$(VIEWS_DB) || status=1; \
 	$(MAKE) model-compare || status=1; \
 	$(MAKE) model-compare-fault || status=1; \
 	$(MAKE) pin-map || status=1; \

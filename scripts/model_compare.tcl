@@ -5,9 +5,13 @@ set session $::env(MODEL_SESSION)
 set corner $::env(MODEL_CORNER)
 set views $::env(MODEL_VIEWS)
 set work $::env(MODEL_WORK)
-set model_lib $views/scarban_bist_$corner.lib
-if {[info exists ::env(MODEL_LIB)] && $::env(MODEL_LIB) ne ""} {
-  set model_lib $::env(MODEL_LIB)
+set late_lib $views/scarban_bist_${corner}_late.lib
+set early_lib $views/scarban_bist_${corner}_early.lib
+if {[info exists ::env(MODEL_LATE_LIB)] && $::env(MODEL_LATE_LIB) ne ""} {
+  set late_lib $::env(MODEL_LATE_LIB)
+}
+if {[info exists ::env(MODEL_EARLY_LIB)] && $::env(MODEL_EARLY_LIB) ne ""} {
+  set early_lib $::env(MODEL_EARLY_LIB)
 }
 if {$session ni {flat model}} {
   error "model_compare: MODEL_SESSION is '$session', not flat or model"
@@ -35,73 +39,11 @@ set groups {
 }
 set ungrouped_ports {core_clk apb_clk scan_clk scan_mode scan_en}
 
-# Causes of the allowed differences
-set causes {
-  check_derate  "write_timing_model sets the derates aside while it times the input checks, so the setup and hold arcs lack the 5% on the block's clock and data paths"
-  output_derate "the clock-to-output arcs keep the arrivals of the derated report_worst_slack that flow/views.tcl runs before write_timing_model, which carry only part of the derate"
-  latest_arc    "each output has one clock-to-output arc, taken from the latest arrival, so hold at the top sees the late delay and no early derate"
-}
-
-# Allowances
-# Group, check, corner, allowed model minus flat slack in ps, and the cause.
-# A positive allowance lets the model be optimistic by up to that much, a
-# negative one pessimistic. Every other difference must stay within 5 ps.
-# The values are the differences on the p7b views, rounded up, plus 3 ps.
-set allowances {
-  page_in     setup slow     24 check_derate
-  page_in     hold  slow     20 check_derate
-  page_out    setup slow     11 output_derate
-  page_out    hold  slow     53 latest_arc
-  command_in  setup slow     21 check_derate
-  command_in  hold  slow     21 check_derate
-  command_out setup slow     12 output_derate
-  command_out hold  slow     50 latest_arc
-  apb_in      setup slow     34 check_derate
-  apb_in      hold  slow     14 check_derate
-  apb_out     hold  slow     45 latest_arc
-  status      hold  slow     45 latest_arc
-  scan_in     setup slow     24 check_derate
-  scan_out    setup slow     13 output_derate
-  resets      setup slow     10 check_derate
-
-  page_in     setup typical  19 check_derate
-  page_in     hold  typical  16 check_derate
-  page_out    setup typical  10 output_derate
-  page_out    hold  typical  38 latest_arc
-  command_in  setup typical  17 check_derate
-  command_in  hold  typical  17 check_derate
-  command_out setup typical  11 output_derate
-  command_out hold  typical  37 latest_arc
-  apb_in      setup typical  25 check_derate
-  apb_in      hold  typical  11 check_derate
-  apb_out     hold  typical  33 latest_arc
-  status      hold  typical  33 latest_arc
-  scan_in     setup typical  18 check_derate
-  scan_out    setup typical  11 output_derate
-  resets      setup typical   8 check_derate
-
-  page_in     setup fast     16 check_derate
-  page_in     hold  fast     13 check_derate
-  page_out    setup fast     10 output_derate
-  page_out    hold  fast     30 latest_arc
-  command_in  setup fast     15 check_derate
-  command_in  hold  fast     14 check_derate
-  command_out setup fast     10 output_derate
-  command_out hold  fast     28 latest_arc
-  apb_in      setup fast     21 check_derate
-  apb_in      hold  fast      9 check_derate
-  apb_out     hold  fast     25 latest_arc
-  status      hold  fast     25 latest_arc
-  scan_in     setup fast     14 check_derate
-  scan_out    setup fast     11 output_derate
-  resets      setup fast      8 check_derate
-}
-foreach {group check allowed_corner allowance cause} $allowances {
-  if {![dict exists $causes $cause] || $check ni {setup hold} || $allowed_corner ni {slow typical fast}
-      || $group ni [lmap {name direction patterns checks} $groups {set name}] || ![string is double -strict $allowance]} {
-    error "model_compare: allowance '$group $check $allowed_corner $allowance $cause' does not parse"
-  }
-}
+# Bar
+# The model may give at most this much more slack than the netlist and SPEF,
+# and at most this much less, in ps, at every group, check and corner.
+set optimistic_limit 2.0
+set pessimistic_limit 25.0
 
 # Kit libraries of the corner
 set nldm $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -127,7 +69,13 @@ if {$session eq "flat"} {
   link_design scarban_bist
   read_spef $views/scarban_bist.spef
 } else {
-  read_liberty $model_lib
+  # A single library, as release 1.0 wrote, serves both analyses
+  if {$late_lib eq $early_lib} {
+    read_liberty $late_lib
+  } else {
+    read_liberty -max $late_lib
+    read_liberty -min $early_lib
+  }
   set ports {}
   set declarations {}
   set in [open $netlist]
@@ -163,9 +111,6 @@ if {$session eq "flat"} {
 # clock at its port instead. -ignore_clock_latency is dropped for the same
 # reason: the model carries the block's clock latency inside its arcs, where
 # the option cannot take it out, so the flat session counts it as well.
-# The model session leaves out the derates. They would reach only the
-# clock-to-output arcs, which already carry part of the derate, and never
-# the check arcs.
 set in [open $views/scarban_bist_model_$corner.sdc]
 set sdc_text [read $in]
 close $in
@@ -177,9 +122,6 @@ foreach line [split $sdc_text \n] {
   }
   if {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $line -> var clock]} {
     dict set budget_clocks $var $clock
-    continue
-  }
-  if {$session eq "model" && [regexp {^\s*set_timing_derate\M} $line]} {
     continue
   }
   regsub -all {\s-ignore_clock_latency\M} $line {} line
@@ -200,6 +142,28 @@ puts $out "# Generated by scripts/model_compare.tcl from scarban_bist_model_$cor
 puts $out [join $kept \n]
 close $out
 read_sdc $sdc
+# The model's arcs carry the block's derates already, so the SDC's derates
+# must not reach them again, as the die is told in *Scarban-BIST integration
+# notes*, section *Timing models*.
+if {$session eq "model"} {
+  set model_cells [get_lib_cells */scarban_bist]
+  if {[llength $model_cells] == 0} {
+    error "model_compare: no scarban_bist cell in the model libraries"
+  }
+  set_timing_derate -cell_delay -early 1.0 $model_cells
+  set_timing_derate -cell_delay -late 1.0 $model_cells
+}
+
+# Other port conditions
+# MODEL_DRIVING_CELL and MODEL_LOAD time both sessions with another driver
+# on the data inputs or another load on the outputs, to see how far the
+# models hold beyond the conditions they are checked at.
+if {[info exists ::env(MODEL_DRIVING_CELL)] && $::env(MODEL_DRIVING_CELL) ne ""} {
+  set_driving_cell -lib_cell $::env(MODEL_DRIVING_CELL) [all_inputs -no_clocks]
+}
+if {[info exists ::env(MODEL_LOAD)] && $::env(MODEL_LOAD) ne ""} {
+  set_load $::env(MODEL_LOAD) [all_outputs]
+}
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
@@ -272,25 +236,18 @@ if {![file exists $flat_file]} {
 set flat [read_slacks $flat_file]
 set model [read_slacks $result]
 
-set limit 5.0
 set failed 0
 set rows {}
-set used_causes {}
 foreach {name direction patterns checks} $groups {
   foreach check {setup hold} {
     set key $name,$check
-    set flat_slack [expr {[dict exists $flat $key] ? [dict get $flat $key] : "missing"}]
-    set model_slack [expr {[dict exists $model $key] ? [dict get $model $key] : "missing"}]
-    set allowed 0
-    set cause -
-    set shown -
-    foreach {group kind allowed_corner allowance reason} $allowances {
-      if {$group eq $name && $kind eq $check && $allowed_corner eq $corner} {
-        set allowed $allowance
-        set shown $allowance
-        set cause $reason
-        dict set used_causes $reason 1
-      }
+    set flat_slack missing
+    set model_slack missing
+    if {[dict exists $flat $key]} {
+      set flat_slack [dict get $flat $key]
+    }
+    if {[dict exists $model $key]} {
+      set model_slack [dict get $model $key]
     }
     set difference -
     if {$check ni $checks} {
@@ -298,24 +255,32 @@ foreach {name direction patterns checks} $groups {
     } elseif {![string is double -strict $flat_slack] || ![string is double -strict $model_slack]} {
       set ok 0
     } else {
-      set difference [format %.2f [expr {$model_slack - $flat_slack}]]
-      set ok [expr {$difference >= min(-$limit, $allowed) && $difference <= max($limit, $allowed)}]
+      set difference [format %+.2f [expr {$model_slack - $flat_slack}]]
+      set ok [expr {$difference <= $optimistic_limit && $difference >= -$pessimistic_limit}]
     }
     if {!$ok} {
       incr failed
     }
-    lappend rows [format "%-4s  %-8s %-12s %-6s %10s %10s %8s %7s  %s" [expr {$ok ? "PASS" : "FAIL"}] \
-      $corner $name $check $flat_slack $model_slack $difference $shown $cause]
+    lappend rows [format "%-4s  %-8s %-12s %-6s %10s %10s %8s" [expr {$ok ? "PASS" : "FAIL"}] \
+      $corner $name $check $flat_slack $model_slack $difference]
   }
 }
 
-set report {}
-lappend report [format "%-4s  %-8s %-12s %-6s %10s %10s %8s %7s  %s" "" corner group check flat model diff allowed cause]
-lappend report {*}$rows
-foreach cause [dict keys $used_causes] {
-  lappend report "cause $cause: [dict get $causes $cause]"
+set libraries [file tail $late_lib]
+if {$early_lib ne $late_lib} {
+  append libraries " and [file tail $early_lib]"
 }
-lappend report "model_compare $corner: [llength $rows] rows, $failed failed, [file tail $model_lib] against the flat netlist and SPEF (ps)"
+set report {}
+lappend report [format "%-4s  %-8s %-12s %-6s %10s %10s %8s" "" corner group check flat model diff]
+lappend report {*}$rows
+lappend report "model_compare $corner: [llength $rows] rows, $failed failed, $libraries against the flat netlist and SPEF,\
+model minus flat slack within +$optimistic_limit and -$pessimistic_limit ps"
+if {[info exists ::env(MODEL_DRIVING_CELL)] && $::env(MODEL_DRIVING_CELL) ne ""} {
+  lappend report "model_compare $corner: data inputs driven by $::env(MODEL_DRIVING_CELL)"
+}
+if {[info exists ::env(MODEL_LOAD)] && $::env(MODEL_LOAD) ne ""} {
+  lappend report "model_compare $corner: $::env(MODEL_LOAD) fF on every output"
+}
 set out [open $work/compare_$corner.txt w]
 puts $out [join $report \n]
 close $out

@@ -114,4 +114,4 @@ own-checks-released:
 
 # Layout picture of the routed design, for runs/
 picture-final:
-	klayout -zz -rd def=$(FLOW_RESULTS)/$(RELEASED).def -rd png=runs/final.png -rd mark=eco1_ -r scripts/layout_picture.py
+	klayout -zz -rd def=$(FLOW_RESULTS)/$(RELEASED).def -rd png=runs/eco1.png -rd mark=eco1_ -r scripts/layout_picture.py

@@ -164,6 +164,81 @@ them.
        reset synchronizer must have captured, and no APB-tree flip-flop may change.
      - passes on the placed and post-tree netlists; the final netlist is run by ``make signoff``
 
+ECO 1
+-----
+
+The change of release 1.1 (FLAGS[3] FULL_DOMAIN and branch condition 5) was reviewed on its own, from the
+requirements, *Scarban-BIST interface*, *Scarban-BIST plan* and the RTL and model patch, by working the
+cases through: a branch in the cycle of the grant that fills a domain, four grants in one cycle into a
+domain with 5 to 7 used, a map clear in mid-test, PMASK changed just before the branch, a core reset, 16
+domains and the order of APB reads. No serious fault was found. The minor ones follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 30 25 22 10
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+     - state
+   * - DR-18
+     - minor
+     - The first text said that a read never returns FULL_DOMAIN = 1 with all pools below S. FLAGS and
+       POOL are separate reads, and across two reads both orders are legal, so a test written from it
+       would fail on correct RTL.
+     - The interface states the rule that can be tested: once FLAGS[N] has read FULL_DOMAIN = 1, a later
+       POOL[N][d] read returns S for some d, unless a map clear or a core reset came between.
+     - Bench ``full_branch+full_reads+full_reset``: 64 pairs of FLAGS and POOL reads around filling
+       grants and across map clears.
+     - passes
+   * - DR-19
+     - minor
+     - The edge on which FULL_DOMAIN falls at a map clear was not given. The RTL clears the pools at edge
+       m+2 of the CLR, and the model in cycle m.
+     - The interface gives edge m+2. No branch can tell, since CLR holds the sequencer until m+66 at
+       least, and APB reads are order-free.
+     - Bench ``full_branch+full_reads+full_reset``: BR 5 and FLAGS and POOL reads after a map clear of
+       one lane and of two, and reads aimed at edge m+2. No branch can observe the edge itself.
+     - passes
+   * - DR-20
+     - minor
+     - The model shows FULL_DOMAIN to APB reads from the sample edge s of the filling beat, two edges
+       before the RTL, as it does for POOL and USED. An exact read check would be two edges off.
+     - Kept. Reads are compared against the values the model held during the access, and the branch uses
+       the model's cycle-exact ``full_domain``.
+     - Bench ``full_branch+full_reads+full_reset``: FLAGS reads swept over the filling edge. Every FLAGS[3]
+       and POOL read in a test is held to the model's pools two cycles earlier.
+     - passes
+   * - DR-21
+     - minor
+     - The plan argued that the new path is not the next PC's critical input, and left out that the
+       microcode SRAM is clocked about 60 ps early, which the path from a pool register loses.
+     - The plan compares the path with condition 3, which has the same ends and deeper logic, and the
+       ECO record gives the slack from the pool registers to the SRAM's address pins.
+     - ``make eco1-report``: paths through the ECO's cells on its SPEF (*Scarban-BIST ECO 1*, Timing).
+     - +306.0 ps at SS in run p11
+   * - DR-22
+     - minor
+     - Microcode of release 1.0 that used BR 5 negated as "always" changes meaning in release 1.1, and no
+       register tells the releases apart.
+     - The interface forbids conditions 5 to 7 as "never" or "always". No register is added.
+     - Bench ``full_branch+full_reads+full_reset``: BR 5 and negated BR 5 on both sides of the filling
+       edge, and BR 6 and BR 7.
+     - passes
+   * - DR-23
+     - minor
+     - The first patch changed RTL and model only, so nothing in the bench expected BR 5 taken or
+       FLAGS[3] = 1, and mutants of the new logic would survive.
+     - The bench's new test joined eco/eco1.patch.
+     - Sign-off ``mutants`` and ``faults`` on release 1.1. The draw of 30 and 20 took no mutant in the
+       new logic, so ten mutants of it (plane 0 only, PMASK ignored, the flag a cycle early or late, a
+       domain left out, FLAGS[3] from another lane and others) were run by hand in scratch copies, and
+       the bench failed on each. Those runs are not part of the build. The fault ``cond5_one_plane``
+       fails the bench in sign-off and in ``make bench-d16-fault``.
+     - 28 of 30 and 18 of 20 in run p11
+
 One finding of the first review was not taken. It held that sign-off reads only a ``FIGURE cycles`` line,
 so the goals on ``page_cycles`` and ``map_latency`` could not be judged. The bench check records every
 ``FIGURE NAME`` line as ``bench_NAME`` with its minimum and maximum over the runs, so the goals stand.

@@ -5,6 +5,11 @@ Scarban-BIST is delivered as one flat block for the logic wafer of the bonded di
 the die must provide around it and what the block assumes of the die. Port timing and behaviour are in
 *Scarban-BIST interface*, and the floorplan and clocking in *Scarban-BIST plan*.
 
+Release 1.1 adds FLAGS[3] FULL_DOMAIN and branch condition 5 for firmware. Its ports, pins, outline,
+clock tree and power grid are those of release 1.0, so the die's floorplan, routing to the block and clock
+plan stay as they were. The timing models are new files (Hand-off views below), and the clock figures
+below are release 1.1's.
+
 Die requirements
 ----------------
 
@@ -49,7 +54,7 @@ Clocks
 ``core_clk`` enters at the north edge, within 4 um east of the microcode SRAM. ``apb_clk`` and
 ``scan_clk`` also enter on the north edge. ``apb_clk`` is asynchronous to ``core_clk``, and every crossing
 between them is bounded to one ``core_clk`` period. The die's clock generator sees each tree as one load
-with the insertion delays below, measured in run p10 on the released layout with its extracted
+with the insertion delays below, measured in run p11 on the released layout of release 1.1 with its extracted
 parasitics by ``flow/clock_report.tcl`` (``make clock-report-final`` and ``make clock-report-final-ff``).
 
 .. list-table::
@@ -62,23 +67,23 @@ parasitics by ``flow/clock_report.tcl`` (``make clock-report-final`` and ``make 
      - register skew (ps)
    * - ``core_clk``
      - SS
-     - 260.0
-     - 278.9
+     - 260.6
+     - 279.4
      - 36.2
    * - ``core_clk``
      - FF
-     - 161.0
-     - 177.9
-     - 29.9
+     - 161.4
+     - 178.1
+     - 30.0
    * - ``apb_clk``
      - SS
-     - 138.7
-     - 141.7
-     - 7.0
+     - 139.3
+     - 142.5
+     - 7.3
    * - ``apb_clk``
      - FF
-     - 83.8
-     - 85.3
+     - 84.3
+     - 85.5
      - 3.9
 
 The plan's limit is 350 ps of insertion and 80 ps of skew at SS. The port budgets in *Scarban-BIST
@@ -98,40 +103,40 @@ offsets from the mean register arrival are:
      - FF (ps)
    * - ``u_lane0/u_count/u_macro/clk``
      - -60
-     - -57.9
-     - -37.0
+     - -58.0
+     - -37.1
    * - ``u_lane0/u_map/u_macro/clk``
      - -60
-     - -55.6
-     - -35.5
+     - -55.7
+     - -35.6
    * - ``u_lane1/u_count/u_macro/clk``
      - -60
-     - -56.6
-     - -37.2
+     - -56.8
+     - -37.4
    * - ``u_lane1/u_map/u_macro/clk``
      - -60
-     - -58.0
-     - -37.7
+     - -58.4
+     - -38.1
    * - ``u_lane2/u_count/u_macro/clk``
      - -60
-     - -53.6
-     - -34.8
+     - -53.5
+     - -34.7
    * - ``u_lane2/u_map/u_macro/clk``
      - -60
-     - -59.0
-     - -38.9
+     - -59.4
+     - -39.3
    * - ``u_lane3/u_count/u_macro/clk``
      - -60
-     - -67.9
-     - -43.6
+     - -67.8
+     - -43.5
    * - ``u_lane3/u_map/u_macro/clk``
      - -60
      - -58.7
-     - -37.7
+     - -37.6
    * - ``u_ucode/u_macro/clk``
      - -60
-     - -49.6
-     - -30.8
+     - -49.4
+     - -30.7
 
 The schedule is set at SS, and at FF the whole tree is faster, so the offsets shrink with it. The die
 needs no allowance for them at its own registers, because every SRAM path starts and ends inside the
@@ -164,7 +169,7 @@ Scan
 ----
 
 Every flip-flop is an ASAP7 ``SDFH`` scan flip-flop in one of 16 chains, ``scan_in[N]`` to
-``scan_out[N]``. In run p10 the chains hold 6,619 flip-flops in all, 413 to 414 a chain, with 1 lockup
+``scan_out[N]``. In run p11 the chains hold 6,619 flip-flops in all, 413 to 414 a chain, with 1 lockup
 latch. Each stage passes its bit on from QN, so a bit is inverted once at every flip-flop it passes.
 Chains 0 to 10 (414 flip-flops) therefore return a pattern upright at ``scan_out`` and chains 11 to 15
 (413) return it inverted. The chain report among the views (``scarban_bist_scan_chains.rpt``) lists
@@ -182,8 +187,8 @@ through every chain and one capture on the released netlist.
 Hand-off views
 --------------
 
-``make views`` writes the hand-off set of the released layout (``7_eco``, the database after the ECO
-round) into ``build/flow/views``:
+``make views`` writes the hand-off set of the released layout (``8_eco1``, release 1.0's layout after
+ECO 1) into ``build/flow/views``:
 
 .. list-table::
    :header-rows: 1
@@ -197,11 +202,11 @@ round) into ``build/flow/views``:
    * - abstract
      - ``scarban_bist.lef``
      - ``write_abstract_lef -bloat_occupied_layers``, in the slow corner's session
-   * - timing, one a corner
-     - ``scarban_bist_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - ``write_timing_model`` in a session with only that corner's libraries loaded, from the functional
-       SDC without ``set_driving_cell`` (the copy used is written beside it as
-       ``scarban_bist_model_CORNER.sdc``), propagated clocks, source latency zero
+   * - timing, a late and an early model a corner
+     - ``scarban_bist_slow_late.lib``, ``scarban_bist_slow_early.lib``, and the same for ``typical`` and
+       ``fast``
+     - ``write_timing_model`` for the pins and arcs, then every arc timed on the netlist and SPEF (see
+       Timing models below)
    * - netlist
      - ``scarban_bist.v``
      - the flow's netlist of the released layout
@@ -219,10 +224,6 @@ round) into ``build/flow/views``:
      - ``doc/pin_map.rst``
      - ``scripts/pin_map.py`` from the abstract
 
-Each timing model is written in a session of its own corner, since with several corners loaded the fast
-view takes the slow corner's clock-to-output and hides hold misses at the die level. The models are
-written without the port driving cell, which would otherwise be counted into every arc.
-
 The project's SDCs pick the register that stands for the mean clock arrival when they are read, through
 a helper of the sign-off installation. The hand-off SDCs name that register instead. It is picked with
 SS, TT and FF loaded together, so a single SDC serves every corner, and in shift the scan flip-flops'
@@ -231,50 +232,254 @@ clock gate whose SE pin is held. ``make handoff-sdc-check`` reads each hand-off 
 only the views and the kit's libraries, and compares the worst slack of every port group with the
 project's SDC on the same layout at SS and FF. In run p10 the largest difference was 0.89 ps.
 
-The timing models are optimistic against the netlist and SPEF. ``make model-compare`` times every port
-group both ways at each corner, with the port budgets counted from the clock at the port, and the
-model gave more slack at every group. ``write_timing_model`` leaves the 5% OCV derate out of the input
-check arcs, and each output has one clock-to-output arc taken from the latest arrival, which the die
-reads for hold as well. The die must allow for the differences below when it times the block from its
-models. The figures are the largest over the three corners in run p10, nearly all of them at SS, and
-die-level sign-off should read the block's netlist and SPEF.
+Timing models
+~~~~~~~~~~~~~
+
+Each corner of the block has a late and an early Liberty model. ``make views`` writes them from the
+released layout, with that corner's libraries alone in every session, and puts them beside the other
+hand-off views in ``build/flow/views``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - kit libraries
+     - late model, read with ``-max``
+     - early model, read with ``-min``
+   * - slow
+     - SS
+     - ``scarban_bist_slow_late.lib``
+     - ``scarban_bist_slow_early.lib``
+   * - typical
+     - TT
+     - ``scarban_bist_typical_late.lib``
+     - ``scarban_bist_typical_early.lib``
+   * - fast
+     - FF
+     - ``scarban_bist_fast_late.lib``
+     - ``scarban_bist_fast_early.lib``
+
+Both files of a corner hold the cell ``scarban_bist`` with the same pins and the same arcs, and they
+differ only in the clock-to-output arcs. ``write_timing_model`` gives the ports, the input pin capacitances
+and the set of arcs. Every value is then timed again on the flat netlist with SPEF and the functional
+SDC's derates (5% on cells and nets, 10% on the SRAMs):
+
+* Each setup and hold arc is the worst margin from that input to any register of its clock, the data
+  delay less the capture clock's latency plus the register's own check. It is a table over the slew at the
+  pin, timed at 0, 10, 20, 40 and 80 ps, because the first gates inside the block slow down with a slow die
+  driver. The two files carry the same check tables.
+* Each clock-to-output arc is the latest arrival at the output in the late file and the earliest in the
+  early file, counted from the edge at the clock pin, so it holds the block's clock tree. Its delay and
+  slew tables are timed with 1.25, 5, 20 and 80 fF on the port, one OpenSTA session for each load. The
+  block's output wire is inside the arrival, so the output pins carry no capacitance of their own and the
+  tables are indexed by the die's load.
+
+The clock pins keep the insertion delays that ``write_timing_model`` finds (``min_clock_tree_path`` and
+``max_clock_tree_path``), which are without derates. OpenSTA does not add them to the arcs.
+
+The die reads both files of a corner, the late one for setup and the early one for hold. In OpenSTA::
+
+    read_liberty -max scarban_bist_slow_late.lib
+    read_liberty -min scarban_bist_slow_early.lib
+
+and with several corners in one session, one pair a corner::
+
+    define_corners slow fast
+    read_liberty -corner slow -max scarban_bist_slow_late.lib
+    read_liberty -corner slow -min scarban_bist_slow_early.lib
+    read_liberty -corner fast -max scarban_bist_fast_late.lib
+    read_liberty -corner fast -min scarban_bist_fast_early.lib
+
+The late file must never be read alone, since hold at the outputs would then see the latest arrival.
+
+The arcs already hold the block's derates, so the die's derates must not reach the block a second time::
+
+    set_timing_derate -cell_delay -early 1.0 [get_lib_cells */scarban_bist]
+    set_timing_derate -cell_delay -late 1.0 [get_lib_cells */scarban_bist]
+
+The models hold the functional mode only, the mode of the hand-off SDC ``scarban_bist_func.sdc``. Shift and
+scan capture are timed from the netlist and SPEF. The die's own SDC brings its clocks to ``core_clk`` and
+``apb_clk`` and times its paths to and from the block's pins against the arcs. The port budgets of the
+hand-off SDC belong to the block and are not read with the models, but its port exceptions must be set on
+the block's pins in the die's SDC: both resets and ``scan_in`` and ``scan_out`` are bounded to 1.25 ns with
+no hold check, and paths between ``core_clk`` and ``apb_clk`` are bounded to one ``core_clk`` period with no
+hold check. These bounds must be set without ``-ignore_clock_latency``, because the block's clock latency
+is inside the arcs, where the option cannot take it out.
+
+``make model-compare`` times every port group at each corner twice in plain OpenSTA, from the netlist and
+SPEF with the kit's libraries and from the models under a top with the block's ports. It reads the
+functional SDC without ``set_driving_cell`` and with every port budget counted from the clock at its port,
+and the derate lines above in the model session. A model may give at most 2 ps more slack and at most
+25 ps less than the netlist and SPEF, at every group, check and corner, and the target fails otherwise. In
+run p11, on release 1.1's layout, every difference was 0.00 ps at the two decimals that the comparison
+prints:
 
 .. list-table::
    :header-rows: 1
 
    * - port group
-     - setup (ps)
-     - hold (ps)
+     - check
+     - SS flat (ps)
+     - SS model minus flat (ps)
+     - TT flat (ps)
+     - TT model minus flat (ps)
+     - FF flat (ps)
+     - FF model minus flat (ps)
    * - page buffer in
-     - 20.4
-     - 16.1
+     - setup
+     - 538.98
+     - +0.00
+     - 557.23
+     - +0.00
+     - 565.72
+     - +0.00
+   * - page buffer in
+     - hold
+     - -165.83
+     - +0.00
+     - -135.84
+     - +0.00
+     - -120.63
+     - +0.00
    * - page buffer out
-     - 7.6
-     - 49.5
+     - setup
+     - 155.45
+     - +0.00
+     - 269.87
+     - +0.00
+     - 333.32
+     - +0.00
+   * - page buffer out
+     - hold
+     - 289.40
+     - +0.00
+     - 214.12
+     - +0.00
+     - 171.73
+     - +0.00
    * - command in
-     - 17.9
-     - 17.2
+     - setup
+     - 769.82
+     - +0.00
+     - 767.18
+     - +0.00
+     - 766.15
+     - +0.00
+   * - command in
+     - hold
+     - -173.38
+     - +0.00
+     - -137.05
+     - +0.00
+     - -120.88
+     - +0.00
    * - command out
-     - 8.0
-     - 46.2
+     - setup
+     - 241.28
+     - +0.00
+     - 365.93
+     - +0.00
+     - 434.44
+     - +0.00
+   * - command out
+     - hold
+     - 334.34
+     - +0.00
+     - 249.88
+     - +0.00
+     - 203.70
+     - +0.00
    * - APB in
-     - 30.4
-     - 10.0
+     - setup
+     - 4768.73
+     - +0.00
+     - 4898.72
+     - +0.00
+     - 4972.56
+     - +0.00
+   * - APB in
+     - hold
+     - -81.75
+     - +0.00
+     - -66.32
+     - +0.00
+     - -61.05
+     - +0.00
    * - APB out
-     - 2.4
-     - 41.3
+     - setup
+     - 4865.26
+     - +0.00
+     - 4960.00
+     - +0.00
+     - 5012.97
+     - +0.00
+   * - APB out
+     - hold
+     - 256.39
+     - +0.00
+     - 183.07
+     - +0.00
+     - 141.98
+     - +0.00
    * - status
-     - 3.5
-     - 42.0
+     - setup
+     - 4867.63
+     - +0.00
+     - 4960.60
+     - +0.00
+     - 5013.55
+     - +0.00
+   * - status
+     - hold
+     - 261.03
+     - +0.00
+     - 185.93
+     - +0.00
+     - 144.59
+     - +0.00
    * - scan in
-     - 20.1
-     - no check
+     - setup
+     - 1253.61
+     - +0.00
+     - 1259.80
+     - +0.00
+     - 1261.32
+     - +0.00
    * - scan out
-     - 9.2
-     - no check
+     - setup
+     - 792.39
+     - +0.00
+     - 909.64
+     - +0.00
+     - 974.79
+     - +0.00
    * - resets
-     - 6.6
-     - no check
+     - setup
+     - 1020.72
+     - +0.00
+     - 1005.76
+     - +0.00
+     - 997.99
+     - +0.00
+
+The scan and reset inputs and the scan outputs have no hold check. The input hold slacks are negative
+because the comparison counts the budgets from the clock at the port, so the 0 ps minimum input delay
+meets the register's full clock latency. Only the difference between the two columns matters here.
+
+The models that release 1.0's ``flow/views.tcl`` wrote fail this bar on 50 of the 51 timed rows
+(they were written once again from release 1.0's layout with release 1.0's script and compared, record
+of run p11). The largest
+differences are at SS, 49.5 ps on page buffer output hold, 46.3 ps on command output hold and 30.4 ps on
+APB input setup. Only APB output setup at SS stays within it, at 1.9 ps.
+
+On release 1.0's layout the comparison was also run with ``BUFx4_ASAP7_75t_L`` driving every data input, the driver of
+*Scarban-BIST interface* (``make model-compare MODEL_DRIVING_CELL=BUFx4_ASAP7_75t_L``), and with 10 fF and
+20 fF on every output (``MODEL_LOAD``). The differences stayed between -0.47 and +0.38 ps with the driver,
+and between -0.23 and +0.37 ps at 10 fF, which lies between two points of the tables. At 20 fF, a point of
+the tables, every difference was 0.00 ps.
+
+The SRAMs have only a typical timing view, derated by 10% each way at every corner, so every arc that
+passes an SRAM is an estimate.
 
 The SRAMs have only a typical timing view, derated by 10% each way at every corner, so every figure
 that includes an SRAM path is an estimate. That covers the SRAM input hold slacks and offsets of the

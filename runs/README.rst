@@ -1,9 +1,9 @@
 Runs
 ====
 
-Every run that decided something, in order. ``signoff.csv`` holds the main figures of run p7b, written
-by ``signoff run --record`` (it held run p5's before, and run p2b's until the outline was frozen), against which the sign-off
-check ``record`` holds later runs. Slack is at the SS corner in func mode unless a record says
+Every run that decided something, in order. ``signoff.csv`` holds the main figures of run p7b for ``scarban_bist``, written
+by ``signoff run --record`` (it held run p5's before, and run p2b's until the outline was frozen), and those of run p11 for
+``scarban_bist-eco1``, against which the sign-off check ``record`` holds later runs. Slack is at the SS corner in func mode unless a record says
 otherwise. Placement slack is with ideal clocks and placement parasitics. Figures that rest on the SRAMs'
 typical-only timing view are estimates.
 
@@ -131,3 +131,14 @@ typical-only timing view are estimates.
      - 0
      - 5,731
      - `p10_release.rst <p10_release.rst>`_
+   * - p11
+     - release 1.0 from 2ab273d, then ECO 1 at 985c28d to d4ada74
+     - ECO 1 on release 1.0's ``7_eco``, own checks, sign-off of ``scarban_bist-eco1`` with ``--record``
+       and then ``--release``, ``make views``
+     - +284.2
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 5,742
+     - `p11_eco1.rst <p11_eco1.rst>`_

@@ -14,3 +14,18 @@ scarban_bist,setup_slack_ns,0.2844
 scarban_bist,synth_cells,37607
 scarban_bist,timed_endpoints,28676
 scarban_bist,wire_length_um,190749
+scarban_bist-eco1,bench_map_latency,9
+scarban_bist-eco1,bench_page_cycles,1024
+scarban_bist-eco1,cell_area_um2,5742.1
+scarban_bist-eco1,core_area_um2,16803.2
+scarban_bist-eco1,die_area_um2,18202.8
+scarban_bist-eco1,excepted_endpoints,6818
+scarban_bist-eco1,exceptions,17
+scarban_bist-eco1,hold_slack_ns,0.008157
+scarban_bist-eco1,max_delays_ns,1.25
+scarban_bist-eco1,period_ns,1.25
+scarban_bist-eco1,power_mw,41.418
+scarban_bist-eco1,setup_slack_ns,0.284185
+scarban_bist-eco1,synth_cells,37491
+scarban_bist-eco1,timed_endpoints,28676
+scarban_bist-eco1,wire_length_um,191322

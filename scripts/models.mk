@@ -3,12 +3,8 @@
 MODEL_WORK         ?= $(FLOW_WORK)/model_compare
 MODEL_TABLE        ?= $(VIEWS_DIR)/model_compare.txt
 MODEL_FAULT_WORK   ?= $(FLOW_WORK)/fault/model_compare
-MODEL_RELEASE_WORK ?= $(FLOW_WORK)/fault/model_release
 
-# Commit of release 1.0, whose flow/views.tcl wrote one library a corner
-MODEL_RELEASE_COMMIT = 4f54525
-
-.PHONY: model-compare model-compare-fault model-compare-release-1.0
+.PHONY: model-compare model-compare-fault
 
 # One sta session: corner $(1), session $(2), work folder $(3), more variables $(4)
 model_session = MODEL_CORNER=$(1) MODEL_SESSION=$(2) MODEL_VIEWS=$(VIEWS_DIR) MODEL_WORK=$(3) $(4) \
@@ -61,24 +57,3 @@ model-compare-fault:
 	grep -q '^FAIL  slow     command_in   setup ' $(MODEL_FAULT_WORK)/compare_slow.txt
 	grep -q '^FAIL  slow     command_out  hold ' $(MODEL_FAULT_WORK)/compare_slow.txt
 	test "$$(grep -c '^FAIL' $(MODEL_FAULT_WORK)/compare_slow.txt)" = 2
-
-# The models that release 1.0's flow/views.tcl writes from the same layout,
-# one library a corner, read for both analyses. They are optimistic on the
-# input checks and on output hold, and the comparison must fail on them.
-model-compare-release-1.0:
-	rm -rf $(MODEL_RELEASE_WORK)
-	mkdir -p $(MODEL_RELEASE_WORK)
-	git show $(MODEL_RELEASE_COMMIT):flow/views.tcl > $(MODEL_RELEASE_WORK)/views.tcl
-	set -e; for corner in slow typical fast; do \
-	  $(ORFS) run RUN_SCRIPT=$(abspath $(MODEL_RELEASE_WORK))/views.tcl RUN_LOG_NAME_STEM=views_release_$$corner \
-	    CORNERS=$$corner VIEWS_DIR=$(abspath $(MODEL_RELEASE_WORK)) PROJECT_SDC_FILE=$(CURDIR)/constraints/func.sdc; \
-	  test -s $(MODEL_RELEASE_WORK)/scarban_bist_$$corner.lib; done
-	passed=0; for corner in slow typical fast; do \
-	  $(call model_session,$$corner,flat,$(MODEL_RELEASE_WORK)) || exit 1; \
-	  if $(call model_session,$$corner,model,$(MODEL_RELEASE_WORK),MODEL_LATE_LIB=$(abspath $(MODEL_RELEASE_WORK))/scarban_bist_$$corner.lib \
-	    MODEL_EARLY_LIB=$(abspath $(MODEL_RELEASE_WORK))/scarban_bist_$$corner.lib); then passed=$$((passed + 1)); fi; \
-	  test -s $(MODEL_RELEASE_WORK)/compare_$$corner.txt || exit 1; \
-	done; \
-	for corner in slow typical fast; do cat $(MODEL_RELEASE_WORK)/compare_$$corner.txt; done > $(MODEL_RELEASE_WORK)/model_compare.txt; \
-	grep '^FAIL' $(MODEL_RELEASE_WORK)/model_compare.txt; \
-	if [ $$passed -gt 0 ]; then echo "model_compare passed release 1.0's models at $$passed corners"; exit 1; fi

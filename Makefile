@@ -53,7 +53,7 @@ early:
 
 # Continuous integration: flow through placement, then bench, mutants and
 # goals, then the gates on the placed database
-ci: place function bench-d16 function-placed place-gate place-gate-fault early check-floorplan check-floorplan-fault own-checks-fault \
+ci: place function bench-d16 bench-d16-fault function-placed place-gate place-gate-fault early check-floorplan check-floorplan-fault own-checks-fault \
   scan-flop-proof
 include scripts/own.mk
 include formal/formal.mk

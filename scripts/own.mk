@@ -168,7 +168,7 @@ bench16_build = rm -rf $(2) && mkdir -p $(2) && \
 	make -s -C $(2)/obj -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 >> $(2)/build.log 2>&1 || \
 	{ tail -20 $(2)/build.log; echo "bench-d16: build in $(2) failed"; exit 1; }
 
-.PHONY: bench-d16 bench-d16-fault
+.PHONY: bench-d16 bench-d16-fault-sources bench-d16-fault
 
 bench-d16: eco1-sources
 	$(call bench16_build,$(ECO1_SOURCES),$(BENCH16_WORK))
@@ -177,13 +177,18 @@ bench-d16: eco1-sources
 	! grep 'BENCH FAIL' $(BENCH16_WORK)/run.log
 	grep 'BENCH PASS' $(BENCH16_WORK)/run.log
 
-bench-d16-fault:
+# The damaged sources are a target of their own, because make expands the
+# build's file list before the first line of a recipe runs.
+bench-d16-fault-sources:
 	rm -rf $(BENCH16_WORK)_fault
 	mkdir -p $(BENCH16_WORK)_fault/src
 	cp -r rtl model tb tests $(BENCH16_WORK)_fault/src/
 	cp eco/eco1.patch $(BENCH16_WORK)_fault/eco1.patch
 	patch -s -d $(BENCH16_WORK)_fault --no-backup-if-mismatch eco1.patch < eco/faults/cond5_one_plane.patch
 	patch -p1 -s -d $(BENCH16_WORK)_fault/src --no-backup-if-mismatch < $(BENCH16_WORK)_fault/eco1.patch
+
+bench-d16-fault: bench-d16-fault-sources
+	test -s $(BENCH16_WORK)_fault/src/rtl/scarban_bist.v
 	$(call bench16_build,$(BENCH16_WORK)_fault/src,$(BENCH16_WORK)_fault/sim)
 	timeout 600 $(BENCH16_WORK)_fault/sim/obj/bench $(BENCH16_TEST) > $(BENCH16_WORK)_fault/run.log 2>&1 || true
 	if grep -q 'BENCH PASS' $(BENCH16_WORK)_fault/run.log; \

@@ -311,8 +311,8 @@ SPEF with the kit's libraries and from the models under a top with the block's p
 functional SDC without ``set_driving_cell`` and with every port budget counted from the clock at its port,
 and the derate lines above in the model session. A model may give at most 2 ps more slack and at most
 25 ps less than the netlist and SPEF, at every group, check and corner, and the target fails otherwise. In
-run p11, on release 1.1's layout, every difference was 0.00 ps at the two decimals that the comparison
-prints:
+runs p11 and p12, on release 1.1's layout, every difference was 0.00 ps at the two decimals that the
+comparison prints:
 
 .. list-table::
    :header-rows: 1

@@ -142,3 +142,14 @@ typical-only timing view are estimates.
      - 0
      - 5,742
      - `p11_eco1.rst <p11_eco1.rst>`_
+   * - p12
+     - e6fa000, b8be52c
+     - release 1.1 from a clean checkout: ``make signoff`` under ``--release`` and ``make views``,
+       SIGNOFF PASS; ``bench-d16-fault`` failed to build and was fixed and run again
+     - +284.2
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 5,742
+     - `p12_release11.rst <p12_release11.rst>`_

@@ -269,7 +269,8 @@ PSLVERR is returned, and nothing changes, in these cases:
    * - address not in the map below
      - any
    * - write to a read-only register or to a map
-     - SEQ, ADDR, ARRFAIL, maps, results (a STATUS write only clears IRQ, and its other bits are ignored)
+     - REV (whatever PSTRB), SEQ, ADDR, ARRFAIL, maps, results (a STATUS write only clears IRQ, and its
+       other bits are ignored)
    * - microcode read or write while the sequencer runs
      - 0x400 to 0x7FC
    * - microcode write with PSTRB other than 4'b1111
@@ -277,7 +278,7 @@ PSLVERR is returned, and nothing changes, in these cases:
    * - START write while the sequencer runs
      - 0x008
    * - any core-side access while the core is in reset, or before STATUS.CORE_RESET reads 0 after it
-     - 0x008 and above
+     - 0x008 to 0x014, 0x400 and above
 
 Register map
 ------------
@@ -321,6 +322,11 @@ Register map
      - core
      - [3:0] ``arr_fail`` of the last acknowledged command, all four bits as sampled, [4] set when any
        acknowledged command since START had a bit of ``arr_fail`` set. START clears both fields.
+   * - 0x018
+     - REV
+     - R
+     - APB
+     - [7:0] minor and [15:8] major release number. Release 1.2 reads 0x0000_0102.
    * - 0x400 + 4i
      - UCODE[i]
      - RW
@@ -367,6 +373,11 @@ IRQ.
 
 A START write is acknowledged only after the core has set BUSY, so once the write completes, STATUS.BUSY
 reads 1 unless the test has ended by then (STATUS.DONE = 1).
+
+REV is answered by the bridge, as CTRL and STATUS are, so it reads without the handshake and also while
+the core is in reset. Each of its bits is driven by a tie cell with a tie cell of the other value placed
+beside it. A later revision that changes only the metal layers will therefore set REV to its own number
+(0x0000_0103, for example).
 
 Shared resources
 ~~~~~~~~~~~~~~~~
@@ -476,7 +487,7 @@ Opcodes 0xA to 0xE execute as NOP. Branch conditions, over the planes in PMASK a
    * - 5
      - some plane has a domain with no spare left (FLAGS.FULL_DOMAIN)
    * - 6 and 7
-     - never
+     - reserved (never holds in releases 1.0 to 1.2)
 
 Condition 5 reads the pools in the cycle of the branch, page in progress or not. Once a domain is full,
 every further due column in it is unrepairable, so a test can stop early or raise its threshold. For
@@ -488,8 +499,33 @@ example, after a read page on all four planes:
    0x21  0x85000040  BR 5, 0x40    some plane in PMASK has a full domain
 
 With negate set (0x8D000040) the jump is taken when no plane in PMASK has a full domain.
-Release 1.0 has no condition 5 (it never holds) and reads FLAGS[3] as 0. No register tells the releases
-apart, so microcode must not use conditions 5 to 7 as "never" or, negated, as "always".
+
+Releases
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - adds
+     - read of 0x018
+   * - 1.0
+     -
+     - PSLVERR
+   * - 1.1
+     - FLAGS[3] FULL_DOMAIN and branch condition 5
+     - PSLVERR
+   * - 1.2
+     - REV
+     - 0x0000_0102
+
+In release 1.0 condition 5 never holds and FLAGS[3] reads 0. Releases 1.0 and 1.1 do not decode 0x018,
+and no register tells those two apart. Firmware identifies the release by reading REV. PSLVERR means
+release 1.0 or 1.1, and any other answer is the release number.
+
+Microcode that uses condition 5 needs release 1.1 or later. Firmware can confirm that only from REV
+(0x0102 or above) or from the die's own record. Conditions 6 and 7 are reserved, and microcode must not
+use them as "never" or, negated, as "always".
 
 Instruction timing
 ~~~~~~~~~~~~~~~~~~

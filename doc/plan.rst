@@ -30,7 +30,7 @@ Units
      - 256x32 microcode store (``fakeram7_256x32``)
    * - ``u_apb``
      - ``apb_bridge``
-     - APB4 completer in ``apb_clk``, CTRL and STATUS, the APB half of the four-phase handshake
+     - APB4 completer in ``apb_clk``, CTRL, STATUS and REV, the APB half of the four-phase handshake
    * - ``u_regs``
      - ``core_regs``
      - core half of the handshake, register decode, microcode and map access
@@ -174,6 +174,11 @@ The APB bridge holds CTRL and STATUS and reaches everything else through a four-
 acknowledge. Address and data are held while the request is high, and the core's read data while its
 acknowledge is high, so only the request, the acknowledge and four status levels cross by synchronizer.
 
+Release 1.2 adds REV, the release number, to the bridge. Its 16 bits are tie cells that pass the bridge's
+read select into its prdata register, so REV is read in the APB domain without the handshake. Each bit's
+tie cell has one of the other value beside it, so that a revision of the metal layers alone can set the
+number (Spare cells below).
+
 Memories
 --------
 
@@ -259,11 +264,11 @@ section *Reset, clocks and modes*.
 Scan and clock gating
 ---------------------
 
-All flip-flops are scan flip-flops (ASAP7 ``SDFH``, whose chains invert) in 16 chains of equal length
-within one flip-flop, ``scan_in[15:0]`` to ``scan_out[15:0]``. A chain never mixes the core and APB trees
-without a lockup latch, and never ends on a synchronizer's first stage. Chains are stitched by location
-after global placement. Capture uses the functional clocks under the die's clock control, as the interface
-specification states.
+All functional flip-flops are scan flip-flops (ASAP7 ``SDFH``, whose chains invert) in 16 chains of equal
+length within one flip-flop, ``scan_in[15:0]`` to ``scan_out[15:0]``. The spare flip-flops of release 1.2
+are in no chain (Spare cells). A chain never mixes the core and APB trees without a lockup latch, and
+never ends on a synchronizer's first stage. Chains are stitched by location after global placement.
+Capture uses the functional clocks under the die's clock control, as the interface specification states.
 
 Clock gates are ASAP7 ``ICG`` cells behind the ``clock_gate`` wrapper, with their test enable on
 ``scan_en``. The wrapper ORs its domain's synchronized reset into the enable, so that every gated register
@@ -344,6 +349,142 @@ outside the skew schedule. The SRAM clock pins hang on the register tree, not on
 The first schedule entries are the nine SRAM clock pins, early by about 60 ps, because the macros need
 50 ps of hold on every input and their read paths gain the same time. An offset on a register that feeds
 itself changes nothing, so the allocate stage must close without one.
+
+Spare cells
+-----------
+
+Release 1.2 is ECO 2 on release 1.1's routed layout, with every start cell kept in place. It is the next
+revision of the base layers. Besides the REV logic and its tie cells it adds 36 clusters of spare cells,
+so that a later release can be made by a change of the metal layers alone.
+
+Clusters
+~~~~~~~~
+
+A cluster holds 15 cells, all of them LVT cells that the design already uses. The block's logic is LVT,
+with SLVT only on critical paths, and the SLVT share has its own limit (Physical targets), so the spares
+take none of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per cluster
+     - note
+   * - ``INVx1_ASAP7_75t_L``
+     - 2
+     -
+   * - ``BUFx2_ASAP7_75t_L``
+     - 2
+     -
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     -
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     -
+   * - ``AOI22x1_ASAP7_75t_L``
+     - 1
+     -
+   * - ``OAI22x1_ASAP7_75t_L``
+     - 1
+     -
+   * - ``XOR2x2_ASAP7_75t_L``
+     - 1
+     -
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - the design's only flip-flop, with scan mux and QN output
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - holds every input of the cluster low
+   * - ``TIEHIx1_ASAP7_75t_L``
+     - 1
+     - for a later change that needs a 1
+
+A cluster takes 1.85 um2, and the 36 clusters take 66.6 um2, 0.4% of the core.
+
+The core (158.76 x 105.84 um) is divided into 8 columns and 6 rows of 19.845 x 17.64 um, and a cluster is
+placed at the centre of each grid cell. Twelve centres lie on an SRAM and get no cluster: in each of the
+four lane columns, two on the count SRAM and one on the map SRAM above it. That leaves 36 clusters of 540
+cells, about 1.3% of release 1.1's roughly 41,000 instances (fillers and taps left out).
+
+Each cell is placed in the free sites nearest its cluster's centre, in the runs of abutting fillers as in
+*Scarban-BIST ECO 1*, and only the fillers under it are removed. No other cell moves.
+
+Every register must lie within 20 um of every cell of some cluster (a whole cluster), so that a fix
+anywhere in the block finds a full set of cells nearby. The centre of a grid cell is at most 13.3 um from
+its corners, half the diagonal of 19.845 x 17.64 um, which leaves over 6 um for the spread of a cluster's
+cells around its centre. That covers the registers in the 36 grid cells that hold a cluster. The twelve
+grid cells without one also hold registers beside their SRAM, which depend on a neighbouring cluster,
+and how far they are from it depends on placement. The bound is therefore checked on the layout by
+``make spare-reach``. A cluster counts as whole when it has every cell of the table above, by kind and
+number. The check reports the worst register and its distance to the farthest cell of its nearest whole
+cluster, and it must fail on a copy of the layout without that cluster. The rows are 17.64 um apart, so
+removing a cluster in open logic can leave every register within 20 um of a neighbour, and the damaged
+copy takes out the cluster that serves the worst register instead.
+
+Connections
+~~~~~~~~~~~
+
+Every input of a spare cell is tied to its own cluster's TIELO and never to a functional net, so a spare
+does not load any of the design's nets. Outputs are left open. With every input low, each cell sits in a
+fixed state and draws leakage only. The TIEHI has no load in release 1.2.
+
+The spare flip-flops have CLK, D, SE and SI tied low. They are on no clock net, so ECO 2 does not touch the
+clock tree and the tree builder does not see them. They are in no scan chain, and the chains and the chain
+report stay as they are. A metal-only change that uses a spare flip-flop connects its CLK to the nearest
+leaf net of the right tree and its SE to the scan enable net of a neighbour. It then either links the flop
+into its neighbours' chain, which changes the chain report and means that the scan shift simulation
+(``make scan-shift``) must be run again, or leaves it out of scan with SI tied, and the flop is then
+listed as an unscanned flop.
+
+Timing and power
+~~~~~~~~~~~~~~~~
+
+A spare has constant inputs and open outputs, so it has no timing path and sign-off times nothing through
+it. The REV path runs from a tie cell through a few gates into the bridge's prdata register, in the APB
+domain at 10 ns, and is far from critical.
+
+The spares add leakage and no switching power. The kit's Liberty files give no ``cell_leakage_power``,
+only ``leakage_power`` for each input state (in pW, on VDD). The table therefore takes the state with every
+input low, and both values of QN for the flip-flops, whose stored value is unknown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - one cluster
+     - 36 clusters
+   * - TT, 0.70 V, 25 C
+     - 15.4 to 16.0 nW
+     - 0.56 to 0.58 uW
+   * - SS, 0.63 V, 100 C
+     - 131 to 143 nW
+     - 4.7 to 5.1 uW
+
+Against the block's 41.418 mW at TT on the workload (run p11), the TT figure is about 0.001%, and even the
+SS figure is about 0.01%.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A metal-only change alters the routing layers M2 to M7 and the vias V1 to V6 and nothing else. Every
+cell's own layers up to M1 stay as they are, and so does the power grid. Within that, a change can:
+
+- cut any pin of a spare from its cluster's TIELO and connect it to functional nets;
+- use a cluster's TIEHI or TIELO as a constant;
+- flip a REV bit by moving its net from the bit's tie cell to the one of the other value beside it;
+- cut or reroute existing nets.
+
+It cannot add, remove, move or resize a cell. A metal-only release also sets REV to its own number in this
+way (*Scarban-BIST interface*, Register map).
+
+ECO 2 limits
+~~~~~~~~~~~~
+
+The sign-off configuration of release 1.2 holds ECO 2 to no start cell moved, at most 1,000 cells added
+and at most 2,000 nets rerouted. The spares and the 32 tie cells of REV take 572 of those cells, and the
+rest is left for REV's read logic and for repair.
 
 Physical targets
 ----------------

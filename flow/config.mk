@@ -19,7 +19,10 @@ export ADDITIONAL_LIBS = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_HOME)/asap7/l
 REPAIR_DOMAINS ?= 8
 # RTL_DIR points at a patched copy for an ECO's resynthesis
 RTL_DIR ?= $(PROJECT_ROOT)/rtl
-export VERILOG_FILES           = $(sort $(wildcard $(RTL_DIR)/*.v))
+# KIT_MODULES names kit versions of RTL files, read in their place
+KIT_MODULES ?=
+export VERILOG_FILES           = $(sort $(filter-out $(addprefix $(RTL_DIR)/,$(notdir $(KIT_MODULES))),\
+                                   $(wildcard $(RTL_DIR)/*.v)) $(KIT_MODULES))
 export VERILOG_TOP_PARAMS      = REPAIR_DOMAINS $(REPAIR_DOMAINS)
 export SDC_FILE                = $(PROJECT_ROOT)/constraints/flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS  = 1250

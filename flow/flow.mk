@@ -5,8 +5,8 @@ REPAIR_DOMAINS ?= 8
 FLOW_RESULTS    = $(FLOW_WORK)/results/asap7/scarban_bist/base
 FLOW_REPORTS    = $(FLOW_WORK)/reports/asap7/scarban_bist/base
 
-# The released layout: release 1.1, ECO 1 on release 1.0's 7_eco
-RELEASED ?= 8_eco1
+# The released layout: release 1.2, ECO 2 on release 1.1's 8_eco1
+RELEASED ?= 9_eco2
 
 # The platform assigns DONT_USE_CELLS outright, so DFFHQx4 (which has no scan
 # twin) can only be added from make's command line, with the platform's list.
@@ -217,6 +217,122 @@ eco1-fillers-fault:
 	  then cat $(ECO1_FILLERS)/fault.log; echo "eco1_fillers passed a filler removed with no cell over it"; exit 1; fi
 	grep '^FAIL  filler' $(ECO1_FILLERS)/fault.log
 
+# ECO 2 (release 1.2)
+# Release 1.2's sources are release 1.1's with eco/eco2.patch applied as well.
+# Its synthesis reads the release number's tie cells from flow/rev_ties.v.
+ECO2_SOURCES = build/eco2/src
+ECO2_SYNTH   = build/eco2/flow
+
+.PHONY: eco2-sources eco2-synth
+
+eco2-sources:
+	rm -rf $(ECO2_SOURCES)
+	mkdir -p $(ECO2_SOURCES)
+	cp -r rtl model tb tests $(ECO2_SOURCES)/
+	patch -p1 -s -d $(ECO2_SOURCES) --no-backup-if-mismatch < eco/eco1.patch
+	patch -p1 -s -d $(ECO2_SOURCES) --no-backup-if-mismatch < eco/eco2.patch
+
+eco2-synth: eco2-sources
+	$(ORFS) WORK_HOME=$(abspath $(ECO2_SYNTH)) RTL_DIR=$(abspath $(ECO2_SOURCES))/rtl \
+	  KIT_MODULES=$(CURDIR)/flow/rev_ties.v synth
+
+# eco2.tcl edits release 1.1's 8_eco1 into the fill stage of the eco2
+# variant, as eco1.tcl does.
+ECO2_RESULTS = $(FLOW_WORK)/results/asap7/scarban_bist/eco2
+
+.PHONY: eco2
+
+eco2:
+	rm -rf $(ECO2_RESULTS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco2.tcl RUN_LOG_NAME_STEM=9_eco2 \
+	  ECO_RESULTS_DIR=$(abspath $(ECO2_RESULTS)) ECO2_START=$(abspath $(FLOW_RESULTS))/8_eco1
+	test -s $(ECO2_RESULTS)/6_1_fill.odb
+	cp $(ECO2_RESULTS)/6_1_fill.sdc $(ECO2_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=eco2 do-6_report do-gds
+	for suffix in odb gds spef sdc v def; do cp $(ECO2_RESULTS)/6_final.$$suffix $(FLOW_RESULTS)/9_eco2.$$suffix; done
+
+.PHONY: eco2-report eco2-fillers eco2-fillers-fault spare-reach spare-reach-fault rev-ties rev-ties-fault
+
+eco2-report: export FLOW_THROUGH = eco2_rev*
+eco2-report:
+	$(call routed_figures,9_eco2,9_eco2_drc.rpt)
+
+# ECO 2 may remove only the fillers under its new cells, as ECO 1
+ECO2_FILLERS = $(FLOW_WORK)/eco2_fillers
+
+eco2-fillers:
+	mkdir -p $(ECO2_FILLERS)
+	FILLERS_START=$(FLOW_RESULTS)/8_eco1.odb FILLERS_LIST=$(ECO2_FILLERS)/start.txt \
+	  openroad -no_init -exit scripts/eco1_fillers.tcl
+	FILLERS_FINAL=$(FLOW_RESULTS)/9_eco2.odb FILLERS_LIST=$(ECO2_FILLERS)/start.txt \
+	  openroad -no_init -exit scripts/eco1_fillers.tcl | tee $(ECO2_FILLERS)/check.log
+	grep -q '^PASS  ' $(ECO2_FILLERS)/check.log
+
+eco2-fillers-fault:
+	mkdir -p $(ECO2_FILLERS)
+	echo 'read_db $(FLOW_RESULTS)/9_eco2.odb; set block [ord::get_db_block]; \
+	  foreach inst [$$block getInsts] { if {[[$$inst getMaster] getType] eq "CORE_SPACER" \
+	    && [lindex [$$inst getLocation] 1] < 20000} { odb::dbInst_destroy $$inst; break } }; \
+	  write_db $(ECO2_FILLERS)/damaged.odb' > $(ECO2_FILLERS)/damage.tcl
+	openroad -no_init -exit $(ECO2_FILLERS)/damage.tcl
+	if FILLERS_FINAL=$(ECO2_FILLERS)/damaged.odb FILLERS_LIST=$(ECO2_FILLERS)/start.txt \
+	  openroad -no_init -exit scripts/eco1_fillers.tcl > $(ECO2_FILLERS)/fault.log 2>&1; \
+	  then cat $(ECO2_FILLERS)/fault.log; echo "eco1_fillers passed a filler removed with no cell over it"; exit 1; fi
+	grep '^FAIL  filler' $(ECO2_FILLERS)/fault.log
+
+# Every register within 20 um of every cell of some spare cluster
+# (*Scarban-BIST plan*, Spare cells). The check must fail on a copy of the
+# layout without the nearest cluster of its worst register.
+SPARE_REACH    = $(FLOW_WORK)/spare_reach
+REACH_LIMIT_UM = 20
+
+spare-reach:
+	mkdir -p $(SPARE_REACH)
+	REACH_DB=$(FLOW_RESULTS)/$(RELEASED).odb REACH_LIMIT_UM=$(REACH_LIMIT_UM) \
+	  openroad -no_init -exit scripts/spare_reach.tcl > $(SPARE_REACH)/check.log 2>&1 || \
+	  { cat $(SPARE_REACH)/check.log; exit 1; }
+	grep -E '^(clusters|worst|PASS|FAIL|note)' $(SPARE_REACH)/check.log
+	grep -q '^PASS  ' $(SPARE_REACH)/check.log
+
+spare-reach-fault: spare-reach
+	cluster=$$(sed -n 's/^worst: .* of \(c[0-9]*\)$$/\1/p' $(SPARE_REACH)/check.log); \
+	  test -n "$$cluster" || { echo "spare-reach-fault: no worst cluster in $(SPARE_REACH)/check.log"; exit 1; }; \
+	  echo "read_db $(FLOW_RESULTS)/$(RELEASED).odb; set block [ord::get_db_block]; set removed 0; \
+	    foreach inst [\$$block getInsts] { if {[string match eco2_spare_$${cluster}_* [\$$inst getName]]} \
+	      { odb::dbInst_destroy \$$inst; incr removed } }; puts \"removed \$$removed cells of $$cluster\"; \
+	    write_db $(SPARE_REACH)/damaged.odb" > $(SPARE_REACH)/damage.tcl
+	openroad -no_init -exit $(SPARE_REACH)/damage.tcl | grep '^removed [1-9]'
+	if REACH_DB=$(SPARE_REACH)/damaged.odb REACH_LIMIT_UM=$(REACH_LIMIT_UM) \
+	  openroad -no_init -exit scripts/spare_reach.tcl > $(SPARE_REACH)/fault.log 2>&1; \
+	  then cat $(SPARE_REACH)/fault.log; echo "spare_reach passed a layout with a cluster removed"; exit 1; fi
+	grep -E '^(worst|FAIL)' $(SPARE_REACH)/fault.log
+	grep -q '^FAIL  .* registers are over' $(SPARE_REACH)/fault.log
+
+# REV of the released layout from its tie cells, each with a tie of the
+# other value beside it for a metal-only change. The check must fail on a
+# copy with bit 1's spare tie moved 30 um away.
+REV_TIES     = $(FLOW_WORK)/rev_ties
+REV_EXPECTED = 0x0102
+
+rev-ties:
+	mkdir -p $(REV_TIES)
+	REV_DB=$(FLOW_RESULTS)/$(RELEASED).odb REV_EXPECTED=$(REV_EXPECTED) \
+	  openroad -no_init -exit scripts/rev_ties.tcl > $(REV_TIES)/check.log 2>&1 || \
+	  { cat $(REV_TIES)/check.log; exit 1; }
+	grep -E '^(REV|PASS|FAIL)' $(REV_TIES)/check.log
+	grep -q '^PASS  ' $(REV_TIES)/check.log
+
+rev-ties-fault:
+	mkdir -p $(REV_TIES)
+	echo 'read_db $(FLOW_RESULTS)/$(RELEASED).odb; set inst [[ord::get_db_block] findInst eco2_rev1_other]; \
+	  lassign [$$inst getLocation] x y; $$inst setLocation [expr {$$x > 40000 ? $$x - 30000 : $$x + 30000}] $$y; \
+	  write_db $(REV_TIES)/damaged.odb' > $(REV_TIES)/damage.tcl
+	openroad -no_init -exit $(REV_TIES)/damage.tcl
+	if REV_DB=$(REV_TIES)/damaged.odb REV_EXPECTED=$(REV_EXPECTED) \
+	  openroad -no_init -exit scripts/rev_ties.tcl > $(REV_TIES)/fault.log 2>&1; \
+	  then cat $(REV_TIES)/fault.log; echo "rev_ties passed a spare tie moved away"; exit 1; fi
+	grep '^FAIL  bit 1: eco2_rev1_other' $(REV_TIES)/fault.log
+
 # Hand-off views of the released block (RELEASED, or VIEWS_STEM)
 # Each corner's timing models are a late and an early library, which the die
 # reads with read_liberty -max and -min. flow/views.tcl writes the model of
@@ -267,6 +383,7 @@ views:
 	$(MAKE) handoff-sdc-check HANDOFF_DB=$(VIEWS_DB) || status=1; \
 	$(MAKE) handoff-sdc-check-fault HANDOFF_DB=$(VIEWS_DB) || status=1; \
 	$(MAKE) model-compare || status=1; \
+	$(MAKE) model-compare-off || status=1; \
 	$(MAKE) model-compare-fault || status=1; \
 	$(MAKE) pin-map || status=1; \
 	$(MAKE) pin-map-fault || status=1; \

@@ -1,5 +1,5 @@
 # Layout picture of a DEF, with the kit's LEFs, for the README and run records
-# Run as: klayout -zz -rd def=IN.def -rd png=OUT.png [-rd mark=PREFIX] -r scripts/layout_picture.py
+# Run as: klayout -zz -rd def=IN.def -rd png=OUT.png [-rd mark=PREFIX] [-rd mark_blue=PREFIX] -r scripts/layout_picture.py
 import glob
 import os
 
@@ -20,13 +20,15 @@ view.load_layout(def_file := globals()["def"], options, True)
 view.max_hier()
 view.zoom_fit()
 
-# Cells whose names start with the prefix, each framed 1 um wider so that
-# a single gate shows at this scale
-prefix = globals().get("mark", "")
+# Cells whose names start with a prefix, each framed 1 um wider so that
+# a single gate shows at this scale: mark in red, mark_blue in blue
+marks = [(globals().get(key, ""), colour) for key, colour in (("mark", 0xff2020), ("mark_blue", 0x2060ff))]
 markers = []
-if prefix:
-    layout = view.cellview(0).layout()
-    top = view.cellview(0).cell
+top = view.cellview(0).cell
+for prefix, colour in marks:
+    if not prefix:
+        continue
+    count = 0
     for inst in top.each_inst():
         # The DEF reader keeps each instance name under property 1
         name = inst.property(1)
@@ -35,12 +37,13 @@ if prefix:
         box = inst.dbbox().enlarged(1.0, 1.0)
         marker = pya.Marker(view)
         marker.set_box(box)
-        marker.color = 0xff2020
-        marker.frame_color = 0xff2020
+        marker.color = colour
+        marker.frame_color = colour
         marker.line_width = 2
         marker.dither_pattern = 0
         markers.append(marker)
-    if not markers:
+        count += 1
+    if not count:
         raise SystemExit(f"layout_picture: no cell named {prefix}* in {def_file}")
 
 view.save_image(png, 900, 600)

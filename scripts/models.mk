@@ -4,7 +4,7 @@ MODEL_WORK         ?= $(FLOW_WORK)/model_compare
 MODEL_TABLE        ?= $(VIEWS_DIR)/model_compare.txt
 MODEL_FAULT_WORK   ?= $(FLOW_WORK)/fault/model_compare
 
-.PHONY: model-compare model-compare-fault
+.PHONY: model-compare model-compare-fault model-compare-off
 
 # One sta session: corner $(1), session $(2), work folder $(3), more variables $(4)
 model_session = MODEL_CORNER=$(1) MODEL_SESSION=$(2) MODEL_VIEWS=$(VIEWS_DIR) MODEL_WORK=$(3) $(4) \
@@ -26,6 +26,17 @@ model-compare:
 	  cat $(MODEL_WORK)/compare_$$corner.txt >> $(MODEL_TABLE) || status=1; echo >> $(MODEL_TABLE); \
 	done; \
 	cat $(MODEL_TABLE); exit $$status
+
+# The same bar off the models' own conditions: the interface's driver on
+# every data input, then 10 fF (between two points of the tables) and 20 fF
+# (a point) on every output
+MODEL_OFF = driver:MODEL_DRIVING_CELL=BUFx4_ASAP7_75t_L load10:MODEL_LOAD=10 load20:MODEL_LOAD=20
+
+model-compare-off:
+	status=0; for run in $(MODEL_OFF); do \
+	  $(MAKE) model-compare MODEL_WORK=$(FLOW_WORK)/model_compare_$${run%%:*} \
+	    MODEL_TABLE=$(VIEWS_DIR)/model_compare_$${run%%:*}.txt $${run#*:} || status=1; \
+	done; exit $$status
 
 # Copies of the slow models with two arcs 100 ps off: the late model's
 # arr_ack rise setup table is 100 ps longer, and the early model's arr_req

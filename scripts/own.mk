@@ -153,11 +153,14 @@ scan-flop-proof:
 	grep -q 'proof did fail' $(SCAN_FLOP_WORK)/capture.log
 	echo "scan-flop-proof: SE low gives a counterexample, as it must"
 
-# The full-domain test at 16 repair domains
+# Release 1.2's bench at 16 repair domains
 # The sign-off bench builds the design at 8 domains. The bench takes 16 from
-# a define, and must then still pass, and fail with condition 5 cut to plane 0.
-BENCH16_WORK ?= build/bench_d16
-BENCH16_TEST  = +test=full_branch+full_reads+full_reset +period_ns=1.25
+# a define and must then pass every run of its list, and fail the full-domain
+# run with condition 5 cut to plane 0. The RTL takes 8 or 16 domains only, so
+# there is no run at 4.
+BENCH16_WORK   ?= build/bench_d16
+BENCH16_DESIGN  = eco/eco2_design.json
+BENCH16_TEST    = +test=full_branch+full_reads+full_reset +period_ns=1.25
 bench16_build = rm -rf $(2) && mkdir -p $(2) && \
 	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
 	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DSCARBAN_REPAIR_DOMAINS=16 --Mdir $(2)/obj --cc --main --exe \
@@ -168,17 +171,34 @@ bench16_build = rm -rf $(2) && mkdir -p $(2) && \
 	make -s -C $(2)/obj -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 >> $(2)/build.log 2>&1 || \
 	{ tail -20 $(2)/build.log; echo "bench-d16: build in $(2) failed"; exit 1; }
 
+# Every run of the design file's list with the first clock's period, one log
+# each under $(1)/runs. All runs go ahead, and the recipe fails at the end if
+# one of them lacks BENCH PASS.
+bench16_runs = mkdir -p $(1)/runs && \
+	period=`jq -r '.clocks[0].period_ns' $(BENCH16_DESIGN)` && \
+	jq -r '.bench.plusargs[]' $(BENCH16_DESIGN) > $(1)/runs/list.txt && \
+	test -s $(1)/runs/list.txt || { echo "bench-d16: no runs in $(BENCH16_DESIGN)"; exit 1; }; \
+	status=0; while read -r args; do \
+	  name=`echo "$$args" | sed -e 's/^+//' -e 's/ +/,/g'`; \
+	  start=`date +%s.%N`; \
+	  timeout 300 $(1)/obj/bench $$args +period_ns=$$period > $(1)/runs/$$name.log 2>&1; code=$$?; \
+	  seconds=`echo "$$(date +%s.%N) - $$start" | bc`; \
+	  if [ $$code -eq 0 ] && ! grep -q 'BENCH FAIL' $(1)/runs/$$name.log && grep -q '^BENCH PASS$$' $(1)/runs/$$name.log; \
+	    then verdict=PASS; else verdict=FAIL; status=1; fi; \
+	  printf '%-4s  %-45s %6.1f s  exit %d\n' $$verdict "$$name" $$seconds $$code; \
+	done < $(1)/runs/list.txt; \
+	[ $$status -eq 0 ] || { echo "bench-d16: a run in $(1)/runs failed"; exit 1; }
+
 .PHONY: bench-d16 bench-d16-fault-sources bench-d16-fault
 
-bench-d16: eco1-sources
-	$(call bench16_build,$(ECO1_SOURCES),$(BENCH16_WORK))
-	timeout 600 $(BENCH16_WORK)/obj/bench $(BENCH16_TEST) > $(BENCH16_WORK)/run.log 2>&1 || \
-	  { tail -20 $(BENCH16_WORK)/run.log; echo "bench-d16: run failed"; exit 1; }
-	! grep 'BENCH FAIL' $(BENCH16_WORK)/run.log
-	grep 'BENCH PASS' $(BENCH16_WORK)/run.log
+bench-d16: eco2-sources
+	test -s $(ECO2_SOURCES)/rtl/rev_ties.v
+	$(call bench16_build,$(ECO2_SOURCES),$(BENCH16_WORK))
+	$(call bench16_runs,$(BENCH16_WORK))
 
 # The damaged sources are a target of their own, because make expands the
-# build's file list before the first line of a recipe runs.
+# build's file list before the first line of a recipe runs. Release 1.1's
+# patch is damaged, and release 1.2's goes on top of it unchanged.
 bench-d16-fault-sources:
 	rm -rf $(BENCH16_WORK)_fault
 	mkdir -p $(BENCH16_WORK)_fault/src
@@ -186,11 +206,15 @@ bench-d16-fault-sources:
 	cp eco/eco1.patch $(BENCH16_WORK)_fault/eco1.patch
 	patch -s -d $(BENCH16_WORK)_fault --no-backup-if-mismatch eco1.patch < eco/faults/cond5_one_plane.patch
 	patch -p1 -s -d $(BENCH16_WORK)_fault/src --no-backup-if-mismatch < $(BENCH16_WORK)_fault/eco1.patch
+	patch -p1 -s -d $(BENCH16_WORK)_fault/src --no-backup-if-mismatch < eco/eco2.patch
 
 bench-d16-fault: bench-d16-fault-sources
 	test -s $(BENCH16_WORK)_fault/src/rtl/scarban_bist.v
+	test -s $(BENCH16_WORK)_fault/src/rtl/rev_ties.v
 	$(call bench16_build,$(BENCH16_WORK)_fault/src,$(BENCH16_WORK)_fault/sim)
-	timeout 600 $(BENCH16_WORK)_fault/sim/obj/bench $(BENCH16_TEST) > $(BENCH16_WORK)_fault/run.log 2>&1 || true
+	start=`date +%s.%N`; \
+	timeout 300 $(BENCH16_WORK)_fault/sim/obj/bench $(BENCH16_TEST) > $(BENCH16_WORK)_fault/run.log 2>&1; \
+	printf 'full-domain run on the damaged copy: %.1f s\n' `echo "$$(date +%s.%N) - $$start" | bc`
 	if grep -q 'BENCH PASS' $(BENCH16_WORK)_fault/run.log; \
 	  then tail -5 $(BENCH16_WORK)_fault/run.log; echo "bench-d16 passed condition 5 cut to plane 0"; exit 1; fi
 	grep 'BENCH FAIL' $(BENCH16_WORK)_fault/run.log

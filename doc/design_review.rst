@@ -3,7 +3,9 @@ Scarban-BIST design review
 
 The plan was reviewed before design work by working concrete cases through it: area and pin counts
 against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the
-design's own hazards. Each finding below has its failing case, the fix taken, and the test or run that
+design's own hazards. Release 1.2's change (the REV register, the spare clusters and their ECO script)
+was reviewed against the requirements, the interface and the plan in the same way, and gave DR-24 to
+DR-27. Each finding below has its failing case, the fix taken, and the test or run that
 covers it. The state column says what has been run on the current design.
 
 Bench runs are named by their ``+test`` argument. Sign-off checks are named as ``signoff`` reports
@@ -238,6 +240,43 @@ domains and the order of APB reads. No serious fault was found. The minor ones f
        the bench failed on each. Those runs are not part of the build. The fault ``cond5_one_plane``
        fails the bench in sign-off and in ``make bench-d16-fault``.
      - 28 of 30 and 18 of 20 in run p11
+   * - DR-24
+     - serious
+     - The first ECO 2 script tied only the spare inputs whose pins are signals, and the flip-flops' CLK
+       is a clock pin, so every spare flop had its clock open. A floating clock input can sit near mid-rail
+       and draw crowbar current, and a netlist written from the same database would pass LVS.
+     - Every input of a spare, CLK included, is tied to its cluster's TIELO. ``flow/eco2.tcl`` stops if an
+       input of a new cell is unconnected or a spare input is on another net than its own cluster's TIELO.
+     - The script's own stop, run before the route of every ECO 2 run.
+     - passes in run p13
+   * - DR-25
+     - medium
+     - A spare flip-flop with its clock tied is an unclocked register pin in the timer's check_setup and
+       a register of no domain in the crossing check, and a blanket waiver would hide a real register that
+       loses its clock in a later change.
+     - The spares stay unclocked. Any exception that sign-off needs for them names the spare cells alone,
+       with its reason.
+     - Sign-off ``constrained`` and ``crossings`` of ``scarban_bist-eco2``.
+     - see the record of run p13
+   * - DR-26
+     - medium
+     - The plan's spare-cell section first gave a 7 by 5 grid of 29 clusters while the script builds 8
+       by 6, and with rows 17.64 um apart a copy without one cluster in open logic can still pass the
+       reach check, so its fault proved little.
+     - The plan derives the 8 by 6 grid and its 36 clusters. The damaged copy removes the cluster that
+       serves the worst register, and a cluster counts as whole by the kind and number of its cells.
+     - ``make spare-reach`` and ``make spare-reach-fault``.
+     - see the record of run p13
+   * - DR-27
+     - minor
+     - ``flow/rev_ties.v`` keeps the REV tie pairs in synthesis, but a floorplan built from that netlist
+       would run the stock ``repair_tie_fanout``, which replaces each tie next to its load and leaves the
+       other-value tie anywhere, so a metal-only flip would need a long wire.
+     - The layout of release 1.2 comes from ``flow/eco2.tcl``, which places each pair itself, and the
+       synthesis serves the equivalence check alone (*Scarban-BIST ECO 2*, REV logic).
+     - ``make rev-ties`` reads REV back from the layout's tie cells and checks that each bit's other tie
+       is beside it, and ``make rev-ties-fault`` must fail with one moved away.
+     - see the record of run p13
 
 One finding of the first review was not taken. It held that sign-off reads only a ``FIGURE cycles`` line,
 so the goals on ``page_cycles`` and ``map_latency`` could not be judged. The bench check records every
@@ -246,3 +285,8 @@ so the goals on ``page_cycles`` and ``map_latency`` could not be judged. The ben
 The result latency for 4, 8 and 16 domains, the count SRAM's one-port schedule, the four-phase handshake
 under a 40 ns reset in every phase, the macro areas, the south-edge pin pitch and the hold-buffer estimate
 (about 3.4% of cell area) were worked through and held.
+
+For release 1.2, REV reads during a core reset, during an APB reset and in the first cycles after either,
+writes to REV with each PSTRB, PSEL without PENABLE, back-to-back transfers and the equivalence of the
+ECO's select with the RTL were worked through and held. The bench run ``apb_errors+revision`` covers the
+reads and writes, and sign-off ``equiv`` the select.

@@ -50,26 +50,37 @@ diff -ruN pa/rtl/apb_bridge.v pb/rtl/apb_bridge.v
      // Crossings from the core
      wire ack_synced;
      wire busy_synced;
-@@ -104,14 +113,17 @@
+@@ -104,6 +113,7 @@
      wire [9:0] word = paddr[11:2];
      wire hit_ctrl = (word == 10'd0);
      wire hit_status = (word == 10'd1);
--    wire hit_local = hit_ctrl | hit_status;
 +    wire hit_rev = (word == 10'd6);
-+    wire hit_local = hit_ctrl | hit_status | (hit_rev & ~pwrite);
+     wire hit_local = hit_ctrl | hit_status;
      wire hit_core = ((paddr[11:10] == 2'b00) & (word >= 10'd2) & (word <= 10'd5))
                    | (paddr[11:10] == 2'b01)
-                   | (paddr[11:10] == 2'b10)
-                   | ((paddr[11:9] == 3'b110) & (paddr[6] | (paddr[6:2] <= 5'd2)));
- 
-     wire [31:0] status_value = {27'd0, core_reset_synced, irq, fail_synced, done_synced, busy_synced};
--    wire [31:0] local_value = hit_status ? status_value : {31'd0, irq_enable};
-+    wire [31:0] local_value = hit_status ? status_value
-+                            : hit_rev ? {16'd0, revision}
-+                            : {31'd0, irq_enable};
- 
-     // After an APB reset we accept transfers from settle[1], when every synchronizer above
+@@ -117,6 +127,7 @@
      // has refilled. The stop edge detector waits for settle[2] because stop_seen lags one
+     // more cycle, and it ignores the toggle while the core is in reset (the reset clears it).
+     wire accept = (state == IDLE) & psel & settle[1];
++    wire rev_read = accept & hit_rev & ~pwrite;
+     wire local_write = accept & hit_local & pwrite & pstrb[0];
+     wire stop_event = settle[2] & (stop_synced ^ stop_seen) & ~core_reset_synced;
+     wire irq_clear = local_write & hit_status & pwdata[3];
+@@ -181,6 +192,14 @@
+                 default:
+                     state <= IDLE;
+             endcase
++
++            // A REV read completes as an address error does, but with the release
++            // number and without the error. Writes keep their PSLVERR. The override
++            // follows the case so that release 1.1's logic stays whole beneath it.
++            if (rev_read) begin
++                prdata[15:0] <= revision;
++                pslverr <= 1'b0;
++            end
+         end
+     end
+ 
 diff -ruN pa/rtl/rev_ties.v pb/rtl/rev_ties.v
 --- a/rtl/rev_ties.v
 +++ b/rtl/rev_ties.v

@@ -83,8 +83,8 @@ eco_note "IDLE state register: $idle"
 # REV read
 # Release 1.1 answers 0x018 with PSLVERR and prdata 0 in the cycle that it
 # accepts the transfer. A read of REV there now loads the release number and
-# clears PSLVERR, so its bits are ORed in at prdata's D pins and PSLVERR's D
-# is gated. Writes keep their PSLVERR.
+# clears PSLVERR, so a mux ahead of each of prdata[15:0]'s D pins selects its
+# bit, and PSLVERR's D is gated. Writes keep their PSLVERR.
 set paddr {}
 foreach bit {2 3 4 5 6 7 8 9 10 11} {
   dict set paddr $bit [port_net apb_paddr\[$bit\]]
@@ -97,6 +97,7 @@ set open [gate rev_open INVx1_ASAP7_75t_L [list $blocked]]
 set selected [gate rev_selected AND4x1_ASAP7_75t_L [list [dict get $paddr 3] [dict get $paddr 4] \
   [port_net apb_psel] $reset_n]]
 set rev_read [gate rev_read AND2x2_ASAP7_75t_L [list $open $selected]]
+set rev_read_n [gate rev_read_n INVx1_ASAP7_75t_L [list $rev_read]]
 
 # Each bit's tie cell has one of the other value beside it
 set release 0x0102
@@ -111,13 +112,12 @@ for {set bit 0} {$bit < 16} {incr bit} {
   lappend new_cells [odb::dbInst_create $block [eco_master $other] eco2_rev${bit}_other]
   set pin [d_pin u_apb/prdata\[$bit\]]
   set data_old [$pin getNet]
-  set data_new [gate rev${bit}_data AO21x1_ASAP7_75t_L [list $rev_read $rev_bit($bit) $data_old]]
+  set data_new [gate rev${bit}_data AO22x1_ASAP7_75t_L [list $rev_read $rev_bit($bit) $rev_read_n $data_old]]
   $pin disconnect
   $pin connect $data_new
 }
 set pin [d_pin u_apb/pslverr]
 set error_old [$pin getNet]
-set rev_read_n [gate rev_read_n INVx1_ASAP7_75t_L [list $rev_read]]
 set error_new [gate rev_error AND2x2_ASAP7_75t_L [list $error_old $rev_read_n]]
 $pin disconnect
 $pin connect $error_new
@@ -164,22 +164,25 @@ eco_note "REV read of 0x018 loads [format 0x%04X $release] into prdata with PSLV
 
 # Placement of the REV cells
 eco_free_sites
-foreach pattern {*_data *_tie} {
-  foreach inst $new_cells {
-    if {[string match $pattern [$inst getName]]} {
-      place_cell $inst
-    }
+# The AO22s go first, each tie next to its AO22 with the other tie abutting
+# it, and the select last.
+foreach inst $new_cells {
+  if {[string match *_data [$inst getName]]} {
+    place_cell $inst
+  }
+}
+foreach inst $new_cells {
+  if {[string match *_tie [$inst getName]]} {
+    set other [$block findInst [string map {_tie _other} [$inst getName]]]
+    place_at $inst {*}[cell_target $inst] [expr {[[$inst getMaster] getWidth] + [[$other getMaster] getWidth]}]
+    $other setOrient [$inst getOrient]
+    $other setLocation [[$inst getBBox] xMax] [[$inst getBBox] yMin]
+    $other setPlacementStatus PLACED
   }
 }
 foreach inst $new_cells {
   if {![string match *_data [$inst getName]] && ![string match *_tie [$inst getName]] && ![string match *_other [$inst getName]]} {
     place_cell $inst
-  }
-}
-foreach inst $new_cells {
-  if {[string match *_other [$inst getName]]} {
-    set tie [$block findInst [string map {_other _tie} [$inst getName]]]
-    place_at $inst {*}[[$tie getBBox] xMax] [[$tie getBBox] yMin]
   }
 }
 eco_note "REV cells placed, [llength $removed_fillers] fillers removed under them"
@@ -355,15 +358,6 @@ eco_note "nets to route: [dict size $touched], $destroyed of them had wires"
 set file [open $::env(ECO_RESULTS_DIR)/rerouted_nets.txt w]
 puts $file [join [lsort [dict keys $touched]] \n]
 close $file
+close $::eco_log
 write_db $::env(ECO_RESULTS_DIR)/eco2_unrouted.odb
 write_sdc -no_timestamp $::env(ECO_RESULTS_DIR)/6_1_fill.sdc
-
-# Routing
-eco_route $::env(REPORTS_DIR)/9_eco2_drc.rpt
-
-# Fill and supplies
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-close $::eco_log
-write_db $::env(ECO_RESULTS_DIR)/6_1_fill.odb

@@ -232,10 +232,13 @@ proc cell_target {inst} {
 }
 
 # A cell goes into the free sites nearest a point, and only the fillers
-# under it are removed.
-proc place_at {inst target_x target_y} {
+# under it are removed. A wider width reserves room after the cell for
+# another one that must abut it.
+proc place_at {inst target_x target_y {width ""}} {
   global intervals fillers removed_fillers site_width row_height
-  set width [[$inst getMaster] getWidth]
+  if {$width eq ""} {
+    set width [[$inst getMaster] getWidth]
+  }
   set best ""
   dict for {y spans} $intervals {
     set dy [expr {abs($y + $row_height / 2 - $target_y)}]

@@ -236,9 +236,13 @@ eco2-synth: eco2-sources
 	$(ORFS) WORK_HOME=$(abspath $(ECO2_SYNTH)) RTL_DIR=$(abspath $(ECO2_SOURCES))/rtl \
 	  KIT_MODULES=$(CURDIR)/flow/rev_ties.v synth
 
-# eco2.tcl edits release 1.1's 8_eco1 into the fill stage of the eco2
-# variant, as eco1.tcl does.
+# eco2.tcl edits release 1.1's 8_eco1 and leaves the nets to route without
+# wires, and eco2_route.tcl routes them into the fill stage of the eco2
+# variant, as eco1.tcl does in one session. A route that stops on a pin
+# without access point (DRT-1231) is tried again in a fresh session with that
+# pin's net routed as well, three times at most.
 ECO2_RESULTS = $(FLOW_WORK)/results/asap7/scarban_bist/eco2
+ECO2_LOGS    = $(FLOW_WORK)/logs/asap7/scarban_bist/base
 
 .PHONY: eco2
 
@@ -246,6 +250,16 @@ eco2:
 	rm -rf $(ECO2_RESULTS)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco2.tcl RUN_LOG_NAME_STEM=9_eco2 \
 	  ECO_RESULTS_DIR=$(abspath $(ECO2_RESULTS)) ECO2_START=$(abspath $(FLOW_RESULTS))/8_eco1
+	test -s $(ECO2_RESULTS)/eco2_unrouted.odb
+	for attempt in 1 2 3; do \
+	  if $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco2_route.tcl RUN_LOG_NAME_STEM=9_eco2_route$$attempt \
+	    ECO_RESULTS_DIR=$(abspath $(ECO2_RESULTS)); then break; fi; \
+	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' \
+	    $(ECO2_LOGS)/9_eco2_route$$attempt.log | head -n 1); \
+	  test -n "$$pin" || { echo "eco2: route try $$attempt failed, not on DRT-1231"; exit 1; }; \
+	  echo "eco2: route try $$attempt stopped on $$pin without access point"; \
+	  echo "$$pin" >> $(ECO2_RESULTS)/no_access.txt; \
+	done
 	test -s $(ECO2_RESULTS)/6_1_fill.odb
 	cp $(ECO2_RESULTS)/6_1_fill.sdc $(ECO2_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=eco2 do-6_report do-gds
@@ -268,13 +282,11 @@ eco2-fillers:
 	  openroad -no_init -exit scripts/eco1_fillers.tcl | tee $(ECO2_FILLERS)/check.log
 	grep -q '^PASS  ' $(ECO2_FILLERS)/check.log
 
-eco2-fillers-fault:
-	mkdir -p $(ECO2_FILLERS)
-	echo 'read_db $(FLOW_RESULTS)/9_eco2.odb; set block [ord::get_db_block]; \
-	  foreach inst [$$block getInsts] { if {[[$$inst getMaster] getType] eq "CORE_SPACER" \
-	    && [lindex [$$inst getLocation] 1] < 20000} { odb::dbInst_destroy $$inst; break } }; \
-	  write_db $(ECO2_FILLERS)/damaged.odb' > $(ECO2_FILLERS)/damage.tcl
-	openroad -no_init -exit $(ECO2_FILLERS)/damage.tcl
+# Its damaged copy loses a filler of the start layout that lies 5 um or more
+# from every added cell.
+eco2-fillers-fault: eco2-fillers
+	FILLERS_FINAL=$(FLOW_RESULTS)/9_eco2.odb FILLERS_LIST=$(ECO2_FILLERS)/start.txt \
+	  FILLERS_DAMAGED=$(ECO2_FILLERS)/damaged.odb openroad -no_init -exit scripts/filler_damage.tcl
 	if FILLERS_FINAL=$(ECO2_FILLERS)/damaged.odb FILLERS_LIST=$(ECO2_FILLERS)/start.txt \
 	  openroad -no_init -exit scripts/eco1_fillers.tcl > $(ECO2_FILLERS)/fault.log 2>&1; \
 	  then cat $(ECO2_FILLERS)/fault.log; echo "eco1_fillers passed a filler removed with no cell over it"; exit 1; fi

@@ -356,12 +356,31 @@ proc next_on_chain {net depth} {
 proc check_scan {} {
   set block [ord::get_db_block]
   set scan_flops 0
-  foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-      incr scan_flops
-    }
-  }
+  set spares 0
   set faults {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    # Spare flops of ECO 2 stay off the chains, with their clock on a tie cell
+    if {[string match eco2_spare_c*_sdfh* [$inst getName]]} {
+      set clock [[$inst findITerm CLK] getNet]
+      set tied 0
+      if {$clock ne "NULL"} {
+        foreach iterm [$clock getITerms] {
+          if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+            set tied 1
+          }
+        }
+      }
+      if {!$tied} {
+        lappend faults "spare flop [$inst getName] has no tied clock"
+      }
+      incr spares
+      continue
+    }
+    incr scan_flops
+  }
   set lengths {}
   set lockups 0
   set chained 0
@@ -431,7 +450,7 @@ proc check_scan {} {
   if {[llength $faults]} {
     report "scan chains" 0 "[llength $faults] faults: [join [lrange $faults 0 4] {; }]"
   } else {
-    report "scan chains" 1 "16 chains of $shortest to $longest flops, all $scan_flops scan flops, $lockups lockup latches"
+    report "scan chains" 1 "16 chains of $shortest to $longest flops, all $scan_flops scan flops, $lockups lockup latches, $spares spare flops off the chains"
   }
 }
 

@@ -11,8 +11,8 @@ proc fail {text} {
   incr failed
 }
 
-# A bit's value is the tie cell that drives its AO21's A2 pin directly, and
-# the tie of the other value must lie within two rows and 2 um of it.
+# A bit's value is the tie cell that drives its AO22's A2 pin directly, and
+# the tie of the other value must abut it in the same row.
 set value 0
 for {set bit 0} {$bit < 16} {incr bit} {
   set data [$block findInst eco2_rev${bit}_data]
@@ -47,11 +47,8 @@ for {set bit 0} {$bit < 16} {incr bit} {
   }
   set a [$tie getBBox]
   set b [$other getBBox]
-  set dx [expr {max(0, max([$a xMin], [$b xMin]) - min([$a xMax], [$b xMax]))}]
-  set dy [expr {max(0, max([$a yMin], [$b yMin]) - min([$a yMax], [$b yMax]))}]
-  set row [expr {[$a yMax] - [$a yMin]}]
-  if {$dx > 2 * $dbu || $dy > 2 * $row} {
-    fail "bit $bit: [$other getName] is [expr {$dx / double($dbu)}] um across and [expr {$dy / double($dbu)}] um up from [$tie getName]"
+  if {[$a yMin] != [$b yMin] || ([$a xMax] != [$b xMin] && [$b xMax] != [$a xMin])} {
+    fail "bit $bit: [$other getName] at ([expr {[$b xMin] / double($dbu)}] [expr {[$b yMin] / double($dbu)}]) does not abut [$tie getName] at ([expr {[$a xMin] / double($dbu)}] [expr {[$a yMin] / double($dbu)}])"
   }
 }
 puts "REV from the tie cells: [format 0x%04X $value]"

@@ -16,7 +16,7 @@ foreach inst [$block getInsts] {
   if {[regexp {^eco2_spare_(c[0-9]+)_} [$inst getName] -> cluster]} {
     dict lappend clusters $cluster $centre
     dict lappend kinds $cluster [[$inst getMaster] getName]
-  } elseif {[[$inst getMaster] isSequential]} {
+  } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
     lappend registers [list [$inst getName] {*}$centre]
   }
 }

@@ -19,10 +19,14 @@ gds = "build/$work/results/asap7/scarban_bist/base/$final.gds"
 
 # The frozen check leaves filler cells out, so the fillers that ECO 2
 # removes under its new cells need no exception. make eco2-fillers checks
-# that it removed no other.
+# that it removed no other. The clock tree's check counts every added
+# flip-flop, and the spare flip-flops are excepted by name alone.
 [frozen]
 start = "build/$work/results/asap7/scarban_bist/base/8_eco1.odb"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+except = ["eco2_spare_c*_sdfh*"]
+reason = "spare flip-flops of ECO 2, with CLK tied to their cluster's TIELO, so they are on no clock net and the tree is unchanged"
+
 
 # ECO size against release 1.1's layout of about 41,600 nets
 [[goal]]

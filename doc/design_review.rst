@@ -255,9 +255,10 @@ domains and the order of APB reads. No serious fault was found. The minor ones f
        a register of no domain in the crossing check, and a blanket waiver would hide a real register that
        loses its clock in a later change.
      - The spares stay unclocked. Any exception that sign-off needs for them names the spare cells alone,
-       with its reason.
-     - Sign-off ``constrained`` and ``crossings`` of ``scarban_bist-eco2``.
-     - see the record of run p13
+       with its reason. Only ``frozen`` needed one, for its clock-tree item, which counts every added
+       flip-flop.
+     - Sign-off ``constrained``, ``crossings`` and ``frozen`` of ``scarban_bist-eco2``.
+     - pass in run p13, ``constrained`` and ``crossings`` with no entry for the spares
    * - DR-26
      - medium
      - The plan's spare-cell section first gave a 7 by 5 grid of 29 clusters while the script builds 8
@@ -266,7 +267,7 @@ domains and the order of APB reads. No serious fault was found. The minor ones f
      - The plan derives the 8 by 6 grid and its 36 clusters. The damaged copy removes the cluster that
        serves the worst register, and a cluster counts as whole by the kind and number of its cells.
      - ``make spare-reach`` and ``make spare-reach-fault``.
-     - see the record of run p13
+     - worst register 14.86 um in run p13, and 48 over 20 um on the copy without its cluster
    * - DR-27
      - minor
      - ``flow/rev_ties.v`` keeps the REV tie pairs in synthesis, but a floorplan built from that netlist
@@ -276,7 +277,7 @@ domains and the order of APB reads. No serious fault was found. The minor ones f
        synthesis serves the equivalence check alone (*Scarban-BIST ECO 2*, REV logic).
      - ``make rev-ties`` reads REV back from the layout's tie cells and checks that each bit's other tie
        is beside it, and ``make rev-ties-fault`` must fail with one moved away.
-     - see the record of run p13
+     - 0x0102 with 16 abutting pairs in run p13, and the damaged copy fails
 
 One finding of the first review was not taken. It held that sign-off reads only a ``FIGURE cycles`` line,
 so the goals on ``page_cycles`` and ``map_latency`` could not be judged. The bench check records every

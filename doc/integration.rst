@@ -5,10 +5,18 @@ Scarban-BIST is delivered as one flat block for the logic wafer of the bonded di
 the die must provide around it and what the block assumes of the die. Port timing and behaviour are in
 *Scarban-BIST interface*, and the floorplan and clocking in *Scarban-BIST plan*.
 
-Release 1.1 adds FLAGS[3] FULL_DOMAIN and branch condition 5 for firmware. Its ports, pins, outline,
-clock tree and power grid are those of release 1.0, so the die's floorplan, routing to the block and clock
-plan stay as they were. The timing models are new files (Hand-off views below), and the clock figures
-below are release 1.1's.
+Release 1.2 adds the REV register at 0x018 (*Scarban-BIST interface*, Register map), which firmware reads
+to tell the release, and 36 clusters of spare cells, so that the next release can be a change of the metal
+layers alone (*Scarban-BIST plan*, Spare cells). Its ports, pins, outline, clock tree and power grid are
+those of releases 1.0 and 1.1, so the die's floorplan, routing to the block and clock plan stay as they
+were, and the pin map is unchanged. The register map gains one row, and an access to 0x018 that answered
+PSLVERR before now reads 0x0000_0102. Release 1.1 added FLAGS[3] FULL_DOMAIN and branch condition 5 and
+the late and early timing models (Hand-off views below). The clock figures below are release 1.1's until
+the record of release 1.2 gives its own.
+
+A metal-only release changes only the block's M2 to M7 and V1 to V6, so the logic wafer's base-layer
+masks stay, and the die takes the block's GDS again for those metal and via masks alone. No cell, pin or
+port moves.
 
 Die requirements
 ----------------
@@ -187,8 +195,8 @@ through every chain and one capture on the released netlist.
 Hand-off views
 --------------
 
-``make views`` writes the hand-off set of the released layout (``8_eco1``, release 1.0's layout after
-ECO 1) into ``build/flow/views``:
+``make views`` writes the hand-off set of the released layout (``9_eco2``, release 1.1's layout after
+ECO 2) into ``build/flow/views``:
 
 .. list-table::
    :header-rows: 1

@@ -174,10 +174,10 @@ The APB bridge holds CTRL and STATUS and reaches everything else through a four-
 acknowledge. Address and data are held while the request is high, and the core's read data while its
 acknowledge is high, so only the request, the acknowledge and four status levels cross by synchronizer.
 
-Release 1.2 adds REV, the release number, to the bridge. Its 16 bits are tie cells that pass the bridge's
-read select into its prdata register, so REV is read in the APB domain without the handshake. Each bit's
-tie cell has one of the other value beside it, so that a revision of the metal layers alone can set the
-number (Spare cells below).
+Release 1.2 adds REV, the release number, to the bridge. Its 16 bits are tie cells, and a read of 0x018
+loads them into prdata[15:0] and clears PSLVERR in the cycle that the bridge accepts the transfer, so REV
+is read in the APB domain without the handshake. Each bit's tie cell has one of the other value beside
+it, so that a revision of the metal layers alone can set the number (Spare cells below).
 
 Memories
 --------
@@ -419,7 +419,9 @@ grid cells without one also hold registers beside their SRAM, which depend on a 
 and how far they are from it depends on placement. The bound is therefore checked on the layout by
 ``make spare-reach``. A cluster counts as whole when it has every cell of the table above, by kind and
 number. The check reports the worst register and its distance to the farthest cell of its nearest whole
-cluster, and it must fail on a copy of the layout without that cluster. The rows are 17.64 um apart, so
+cluster, and it must fail on a copy of the layout without that cluster. In run p13 the worst of the
+6,634 registers, ``u_lane2/u_alloc/entry_count[26]``, lay 14.86 um from the farthest cell of its cluster,
+and without that cluster 48 registers were over 20 um. The rows are 17.64 um apart, so
 removing a cluster in open logic can leave every register within 20 um of a neighbour, and the damaged
 copy takes out the cluster that serves the worst register instead.
 

@@ -2,8 +2,8 @@ Runs
 ====
 
 Every run that decided something, in order. ``signoff.csv`` holds the main figures of run p7b for ``scarban_bist``, written
-by ``signoff run --record`` (it held run p5's before, and run p2b's until the outline was frozen), and those of run p11 for
-``scarban_bist-eco1``, against which the sign-off check ``record`` holds later runs. Slack is at the SS corner in func mode unless a record says
+by ``signoff run --record`` (it held run p5's before, and run p2b's until the outline was frozen), those of run p11 for
+``scarban_bist-eco1`` and those of run p13 for ``scarban_bist-eco2``, against which the sign-off check ``record`` holds later runs. Slack is at the SS corner in func mode unless a record says
 otherwise. Placement slack is with ideal clocks and placement parasitics. Figures that rest on the SRAMs'
 typical-only timing view are estimates.
 
@@ -153,3 +153,14 @@ typical-only timing view are estimates.
      - 0
      - 5,742
      - `p12_release11.rst <p12_release11.rst>`_
+   * - p13
+     - p12's build, then ECO 2 with the flow of a64bdd9
+     - ECO 2 on release 1.1's ``8_eco1``, own checks, sign-off of ``scarban_bist-eco2`` with ``--record``
+       and then ``--release``, ``make views``
+     - +283.8
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 5,813
+     - `p13_eco2.rst <p13_eco2.rst>`_

@@ -29,3 +29,18 @@ scarban_bist-eco1,setup_slack_ns,0.284185
 scarban_bist-eco1,synth_cells,37491
 scarban_bist-eco1,timed_endpoints,28676
 scarban_bist-eco1,wire_length_um,191322
+scarban_bist-eco2,bench_map_latency,9
+scarban_bist-eco2,bench_page_cycles,1024
+scarban_bist-eco2,cell_area_um2,5812.94
+scarban_bist-eco2,core_area_um2,16803.2
+scarban_bist-eco2,die_area_um2,18202.8
+scarban_bist-eco2,excepted_endpoints,6818
+scarban_bist-eco2,exceptions,17
+scarban_bist-eco2,hold_slack_ns,0.008183
+scarban_bist-eco2,max_delays_ns,1.25
+scarban_bist-eco2,period_ns,1.25
+scarban_bist-eco2,power_mw,41.4183
+scarban_bist-eco2,setup_slack_ns,0.283813
+scarban_bist-eco2,synth_cells,37457
+scarban_bist-eco2,timed_endpoints,28676
+scarban_bist-eco2,wire_length_um,191970

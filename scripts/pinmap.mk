@@ -5,8 +5,12 @@ PIN_MAP_WORK ?= $(FLOW_WORK)/fault/pin_map
 
 .PHONY: pin-map pin-map-fault
 
+PIN_MAP_NOTE ?= Release 1.2 moves no pin, and its pins are those of releases 1.0 and 1.1. The register \
+	that it adds, REV at 0x018, is read over the APB pins (*Scarban-BIST interface*, Register map), and its \
+	spare cells have no pin.
+
 pin-map:
-	python3 scripts/pin_map.py $(PIN_MAP_LEF) -o doc/pin_map.rst
+	python3 scripts/pin_map.py $(PIN_MAP_LEF) -o doc/pin_map.rst --note '$(PIN_MAP_NOTE)'
 
 # Damaged copies: $(1) must be refused with a message matching $(2), and no page written
 pin_map_refuses = if python3 scripts/pin_map.py $(1) -o $(PIN_MAP_WORK)/refused.rst > $(1).log 2>&1; \

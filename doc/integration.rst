@@ -236,7 +236,8 @@ The project's SDCs pick the register that stands for the mean clock arrival when
 a helper of the sign-off installation. The hand-off SDCs name that register instead. It is picked with
 SS, TT and FF loaded together, so a single SDC serves every corner, and in shift the scan flip-flops'
 SE pins are held at 1 in place of the ``scan_en`` port, because OpenSTA passes no clock edge through a
-clock gate whose SE pin is held. ``make handoff-sdc-check`` reads each hand-off SDC in plain OpenSTA with
+clock gate whose SE pin is held. The spare flip-flops of release 1.2 have SE tied low and are left out of
+that hold. ``make handoff-sdc-check`` reads each hand-off SDC in plain OpenSTA with
 only the views and the kit's libraries, and compares the worst slack of every port group with the
 project's SDC on the same layout at SS and FF. In run p10 the largest difference was 0.89 ps.
 

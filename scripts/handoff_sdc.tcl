@@ -47,8 +47,9 @@ foreach corner $corners {
 # so in shift every gated register would go untimed. The scan flops' SE pins
 # are held at 1 instead of the scan_en port, here and in the SDC written out.
 # On the released layout scan_en reaches SE pins of scan flops and clock gates only.
+# The spare flops of ECO 2 have SE tied low, and are left out.
 set port_case {set_case_analysis 1 [get_ports scan_en]}
-set flop_case {set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]}
+set flop_case {set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF* && name !~ eco2_spare_*"] -filter "lib_pin_name == SE"]}
 set file [open $project_sdc]
 set text [read $file]
 close $file

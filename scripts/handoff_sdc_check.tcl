@@ -115,7 +115,7 @@ if {$role eq "project"} {
   read_db $::env(HANDOFF_DB)
   read_spef $::env(HANDOFF_SPEF)
   set port_case {set_case_analysis 1 [get_ports scan_en]}
-  set flop_case {set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]}
+  set flop_case {set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF* && name !~ eco2_spare_*"] -filter "lib_pin_name == SE"]}
   set file [open $project_sdc]
   set text [read $file]
   close $file

@@ -69,6 +69,19 @@ REV ties of the other value and the 36 spare TIEHIs, which it appears to leave o
 It counts 1,181 nets rerouted, against the script's 1,193 nets routed, of which 76 are new. How the
 command counts a rerouted net was not read, so the difference of 12 is not explained here.
 
+The 36 cluster centres (``clusters.txt`` of the ECO's results), in um from the die's south-west corner,
+numbered row by row from the south-west::
+
+    c00 ( 13.16,  10.98)   c01 ( 33.01,  10.98)   c02 ( 52.85,  10.98)   c03 ( 72.70,  10.98)
+    c04 ( 92.54,  10.98)   c05 (112.39,  10.98)   c06 (132.23,  10.98)   c07 (152.08,  10.98)
+    c08 ( 13.16,  28.62)   c09 ( 33.01,  28.62)   c10 ( 52.85,  28.62)   c11 ( 72.70,  28.62)
+    c12 ( 92.54,  28.62)   c13 (112.39,  28.62)   c14 (132.23,  28.62)   c15 (152.08,  28.62)
+    c16 ( 33.01,  46.26)   c17 ( 72.70,  46.26)   c18 ( 92.54,  46.26)   c19 (132.23,  46.26)
+    c20 ( 33.01,  63.90)   c21 ( 72.70,  63.90)   c22 ( 92.54,  63.90)   c23 (132.23,  63.90)
+    c24 ( 33.01,  81.54)   c25 ( 72.70,  81.54)   c26 ( 92.54,  81.54)   c27 (132.23,  81.54)
+    c28 ( 13.16,  99.18)   c29 ( 33.01,  99.18)   c30 ( 52.85,  99.18)   c31 ( 72.70,  99.18)
+    c32 ( 92.54,  99.18)   c33 (112.39,  99.18)   c34 (132.23,  99.18)   c35 (152.08,  99.18)
+
 The picture shows the 36 clusters in blue on the 8 by 6 grid, with the twelve centres on the SRAM
 columns left empty, and the REV cells in red beside the bridge, west and east of the microcode SRAM at the
 north edge.

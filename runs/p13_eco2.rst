@@ -178,7 +178,8 @@ it gave 72 warnings of a propagated 0 against the constraint's 1, which the chec
 that hold. The hand-off SDCs were written again, their checksums taken again, and ``make
 handoff-sdc-check`` and its fault were run alone after the fix: every port group of both modes at SS and
 FF within 0.90 ps of the project's SDC (APB at FF, against 0.86 ps in release 1.1), and the damaged SDC
-failed. ``make views`` was not repeated in one piece.
+failed. ``make views`` was then run again in one piece with the fix (commit c3f83a9) and exited 0 in
+38 min. Every view kept the checksum that the fixed steps had given, and every check passed again.
 
 The other checks of ``make views`` passed in the run:
 
@@ -247,7 +248,8 @@ What failed or went unchecked
   ``--release`` and ``make views`` after it, both with exit 0.
 - The route retry of ``make eco2`` on DRT-1231 was exercised by hand in the first trial, not inside the
   target.
-- ``make views`` exited 2 on the hand-off SDC check, fixed as above, and was not repeated in one piece.
+- ``make views`` exited 2 on the hand-off SDC check the first time. It exited 0 when run again after
+  the fix.
 - ``make signoff-1.1``, the old ``make signoff`` of release 1.1 under a new name, was not run.
 - The RTL takes 8 or 16 repair domains only, so no bench runs at 4.
 - The spares' leakage comes from the kit's Liberty tables by hand (*Scarban-BIST plan*, Spare cells).

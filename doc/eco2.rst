@@ -26,8 +26,9 @@ clears the D pin of ``u_apb/pslverr``, both under one select:
 
 The equivalence check compares next states for every value of the registers, so the override has to be
 exact in the one-hot state machine's unused codes too. A first version folded REV into the IDLE branch
-and ORed it in at the D pins, and the check found prdata[1], prdata[8] and PSLVERR different where IDLE
-and CORE were both set. A write to REV keeps release 1.1's answer, PSLVERR with nothing changed, which is
+and ORed it in at the D pins, and the check found prdata[1], prdata[8] and PSLVERR different. Its
+counterexample was not decoded. Constant propagation on both netlists pointed at codes with more than
+one state bit set (IDLE and CORE together gave a different PSLVERR). A write to REV keeps release 1.1's answer, PSLVERR with nothing changed, which is
 the interface's rule for read-only registers.
 
 .. list-table::

@@ -97,8 +97,9 @@ The first ECO 2 run, on the same start layout, showed three faults, each fixed b
 - The spare flip-flops' CLK pins were open, because the script tied only signal pins (DR-24). It now
   ties every input and stops if one is open.
 - ``equiv`` failed on ``u_apb.prdata[1]``, ``prdata[8]`` and ``u_apb.pslverr``. That patch folded REV
-  into the bridge's IDLE branch, and the script ORed it in at the D pins, which differs from the
-  resynthesis where the one-hot state machine has IDLE and CORE both set. The patch now overrides
+  into the bridge's IDLE branch, and the script ORed it in at the D pins. The check's counterexample was
+  not decoded, but constant propagation on both netlists gave a different PSLVERR where the one-hot
+  state machine has IDLE and CORE both set. The patch now overrides
   prdata[15:0] and PSLVERR after the case statement, the script builds the same mux, and ``equiv``
   passes (*Scarban-BIST ECO 2*, REV logic).
 - The other-value ties lay up to 1.6 um from their bit's tie. They now abut it, and ``make rev-ties``

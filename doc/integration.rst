@@ -11,8 +11,8 @@ layers alone (*Scarban-BIST plan*, Spare cells). Its ports, pins, outline, clock
 those of releases 1.0 and 1.1, so the die's floorplan, routing to the block and clock plan stay as they
 were, and the pin map is unchanged. The register map gains one row, and an access to 0x018 that answered
 PSLVERR before now reads 0x0000_0102. Release 1.1 added FLAGS[3] FULL_DOMAIN and branch condition 5 and
-the late and early timing models (Hand-off views below). The clock figures below are release 1.1's until
-the record of release 1.2 gives its own.
+the late and early timing models (Hand-off views below). The clock figures below are release 1.2's, from
+run p14.
 
 A metal-only release changes only the block's M2 to M7 and V1 to V6, so the logic wafer's base-layer
 masks stay, and the die takes the block's GDS again for those metal and via masks alone. No cell, pin or
@@ -62,7 +62,7 @@ Clocks
 ``core_clk`` enters at the north edge, within 4 um east of the microcode SRAM. ``apb_clk`` and
 ``scan_clk`` also enter on the north edge. ``apb_clk`` is asynchronous to ``core_clk``, and every crossing
 between them is bounded to one ``core_clk`` period. The die's clock generator sees each tree as one load
-with the insertion delays below, measured in run p11 on the released layout of release 1.1 with its extracted
+with the insertion delays below, measured in run p14 on the released layout of release 1.2 with its extracted
 parasitics by ``flow/clock_report.tcl`` (``make clock-report-final`` and ``make clock-report-final-ff``).
 
 .. list-table::
@@ -75,24 +75,24 @@ parasitics by ``flow/clock_report.tcl`` (``make clock-report-final`` and ``make 
      - register skew (ps)
    * - ``core_clk``
      - SS
-     - 260.6
-     - 279.4
-     - 36.2
+     - 260.5
+     - 279.9
+     - 36.9
    * - ``core_clk``
      - FF
-     - 161.4
-     - 178.1
-     - 30.0
+     - 161.3
+     - 178.6
+     - 30.6
    * - ``apb_clk``
      - SS
-     - 139.3
-     - 142.5
-     - 7.3
+     - 139.8
+     - 142.8
+     - 7.1
    * - ``apb_clk``
      - FF
-     - 84.3
-     - 85.5
-     - 3.9
+     - 84.6
+     - 86.1
+     - 4.1
 
 The plan's limit is 350 ps of insertion and 80 ps of skew at SS. The port budgets in *Scarban-BIST
 interface* count from the mean register arrival, so a die that balances its own registers to the mean
@@ -111,19 +111,19 @@ offsets from the mean register arrival are:
      - FF (ps)
    * - ``u_lane0/u_count/u_macro/clk``
      - -60
-     - -58.0
-     - -37.1
+     - -57.8
+     - -36.9
    * - ``u_lane0/u_map/u_macro/clk``
      - -60
-     - -55.7
-     - -35.6
+     - -55.5
+     - -35.4
    * - ``u_lane1/u_count/u_macro/clk``
      - -60
-     - -56.8
-     - -37.4
+     - -56.9
+     - -37.5
    * - ``u_lane1/u_map/u_macro/clk``
      - -60
-     - -58.4
+     - -58.5
      - -38.1
    * - ``u_lane2/u_count/u_macro/clk``
      - -60
@@ -131,8 +131,8 @@ offsets from the mean register arrival are:
      - -34.7
    * - ``u_lane2/u_map/u_macro/clk``
      - -60
-     - -59.4
-     - -39.3
+     - -59.6
+     - -39.4
    * - ``u_lane3/u_count/u_macro/clk``
      - -60
      - -67.8
@@ -140,7 +140,7 @@ offsets from the mean register arrival are:
    * - ``u_lane3/u_map/u_macro/clk``
      - -60
      - -58.7
-     - -37.6
+     - -37.7
    * - ``u_ucode/u_macro/clk``
      - -60
      - -49.4
@@ -321,7 +321,8 @@ functional SDC without ``set_driving_cell`` and with every port budget counted f
 and the derate lines above in the model session. A model may give at most 2 ps more slack and at most
 25 ps less than the netlist and SPEF, at every group, check and corner, and the target fails otherwise. In
 runs p11 and p12, on release 1.1's layout, every difference was 0.00 ps at the two decimals that the
-comparison prints:
+comparison prints, and so it was in runs p13 and p14 on release 1.2's layout. The table gives release
+1.1's slacks:
 
 .. list-table::
    :header-rows: 1

@@ -164,3 +164,14 @@ typical-only timing view are estimates.
      - 0
      - 5,813
      - `p13_eco2.rst <p13_eco2.rst>`_
+   * - p14
+     - 53c9bbe
+     - release 1.2 from a clean checkout: ``make signoff`` under ``--release`` and ``make views``, both
+       with exit 0, SIGNOFF PASS
+     - +283.8
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 5,813
+     - `p14_release12.rst <p14_release12.rst>`_

@@ -192,6 +192,10 @@ The die's clock control must hold ``core_clk``, ``apb_clk`` and ``scan_clk`` low
 clocks held low, and hold them low again before shift resumes. ``make scan-shift`` simulates a shift
 through every chain and one capture on the released netlist.
 
+The SRAMs' chip and write enables come from scan flip-flops and their clocks from the core tree, so a
+scan load or capture can write the microcode, count and map SRAMs. Microcode is therefore loaded after
+the last scan pattern and the reset that follows it.
+
 Hand-off views
 --------------
 

@@ -212,17 +212,19 @@ handshake.
      - every ``arr_`` and ``pbN_`` output is low, ``arr_ack`` is ignored, the
        sequencer is stopped, every core-side APB access ends with PSLVERR, ``sts_busy``, ``sts_done``
        and ``sts_fail`` fall, and STATUS.CORE_RESET reads 1
-     - core registers hold their reset values. Core-side APB accesses end with PSLVERR until
-       STATUS.CORE_RESET reads 0, which is at most 3 ``core_clk`` and 3 ``apb_clk`` edges after the rise.
+     - SEQ, ADDR, ARRFAIL, FAILBITS, FLAGS, USED and every POOL read 0. Core-side APB accesses end
+       with PSLVERR until STATUS.CORE_RESET reads 0, which is at most 3 ``core_clk`` and 3 ``apb_clk``
+       edges after the rise.
        The microcode, count and map SRAMs keep their contents, and microcode must clear the count SRAMs
        and maps.
    * - ``apb_presetn`` alone
      - from the third ``apb_clk`` edge after it falls
      - ``apb_pready``, ``apb_pslverr``, ``apb_prdata`` and ``sts_irq`` are low, so no APB transfer
        completes. A running test continues.
-     - APB registers hold their reset values (CTRL = 0, IRQ pending cleared). A transfer that starts
-       in the first cycles after the release waits with PREADY low until the bridge is out of reset.
-       Results, maps and status of the core stay readable.
+     - APB registers hold their reset values (CTRL = 0, IRQ pending cleared). The bridge accepts
+       transfers from the fifth ``apb_clk`` edge after ``apb_presetn`` rises (the sixth if it rises
+       inside the first stage's setup window), and a transfer that starts earlier waits with PREADY
+       low. Results, maps and status of the core stay readable.
    * - both
      - as above, each in its own domain
      - as above
@@ -232,6 +234,8 @@ handshake.
 The resets are synchronous, so while ``scan_en`` is high their flip-flops shift like every other and a
 reset has no effect until shift ends. A scan load can leave any value in any register, so a reset of both
 domains at the minimum length must follow, with ``scan_mode`` and ``scan_en`` low, before functional use.
+A scan load or capture can write the microcode, count and map SRAMs, so microcode is loaded after the last
+scan pattern and the reset that follows it.
 ``scan_mode`` high with ``scan_en`` low is not an operating mode of the block.
 
 Scan capture (die requirement)
@@ -266,8 +270,8 @@ PSLVERR is returned, and nothing changes, in these cases:
 
    * - case
      - addresses
-   * - address not in the map below
-     - any
+   * - address not in the map below, answered by the bridge in the first access cycle
+     - 0x01C to 0x3FC, 0xC0C + 0x80N to 0xC3C + 0x80N, 0xE00 and above
    * - write to a read-only register or to a map
      - REV (whatever PSTRB), SEQ, ADDR, ARRFAIL, maps, results (a STATUS write only clears IRQ, and its
        other bits are ignored)
@@ -278,6 +282,7 @@ PSLVERR is returned, and nothing changes, in these cases:
    * - START write while the sequencer runs
      - 0x008
    * - any core-side access while the core is in reset, or before STATUS.CORE_RESET reads 0 after it
+       (except a write that the core has already performed, *Handshake during a reset*)
      - 0x008 to 0x014, 0x400 and above
 
 Register map
@@ -364,12 +369,13 @@ STATUS.BUSY, DONE and FAIL, and the pins ``sts_busy``, ``sts_done`` and ``sts_fa
 status synchronized into the APB domain, each by its own two-stage synchronizer. START sets BUSY and clears
 DONE and FAIL. STOP clears BUSY and sets DONE, and sets FAIL for STOP with its fail bit. The pins can differ
 from one another for one ``apb_clk`` cycle, so FAIL is read one cycle after DONE rises. Each pin follows
-the core's status within three ``apb_clk`` periods. IRQ is set when a
-test ends (the core toggles a flag at every STOP, which crosses by its own synchronizer), and
-``sts_irq`` = IRQ and CTRL.IRQ_EN. An IRQ that is set and cleared in the same cycle stays set. A core
-reset clears the core's status, so the pins fall, and it can lose the IRQ of a test that ended in the
-last few cycles before it. An APB reset clears IRQ, and a test that ends during an APB reset raises no
-IRQ.
+the core's status within three ``apb_clk`` periods. IRQ is set when a test ends, within four
+``apb_clk`` periods of the STOP (the core toggles a flag at every STOP, which crosses by its own
+synchronizer), and ``sts_irq`` = IRQ and CTRL.IRQ_EN. An IRQ that is set and cleared in the same cycle
+stays set. A core reset clears the core's status, so the pins fall, and it can lose the IRQ of a test
+that ended in the last few cycles before it. An APB reset clears IRQ. A test whose BUSY falls before
+the third ``apb_clk`` edge after ``apb_presetn`` rises (the fourth if it rises inside the first
+stage's setup window) raises no IRQ, and one that ends later raises it.
 
 A START write is acknowledged only after the core has set BUSY, so once the write completes, STATUS.BUSY
 reads 1 unless the test has ended by then (STATUS.DONE = 1).
@@ -404,16 +410,17 @@ of the plane or a core reset came between.
 *Command port during a core reset.* ``arr_req`` falls from the third edge, and any acknowledge is ignored
 until the sequencer raises a new request. The controller's rule above keeps an old acknowledge away.
 
-*Handshake during a reset.* A core reset ends a waiting core-side access with PSLVERR. An APB reset drops
-the request, and the core cancels or completes the access as stated above.
+*Handshake during a reset.* A core reset ends a waiting core-side access with PSLVERR. A write that the
+core performed before the reset took effect stays performed. An APB reset drops the request, and the
+core cancels or completes the access as stated above.
 
 Microcode
 ---------
 
 The sequencer runs one instruction a cycle from the SRAM's output and stalls only where stated below.
-Its state is PC (8 bits), BLOCK (12), WL (10), PMASK (4), LIMIT (18), two loop counters LOOP0 and LOOP1
-(16 bits each) and the page settings of the last PAGE. All are zero after reset and after START, except
-PC, which takes the start address.
+Its state is PC (8 bits, advancing modulo 256, so 255 is followed by 0), BLOCK (12), WL (10), PMASK
+(4), LIMIT (18), two loop counters LOOP0 and LOOP1 (16 bits each) and the page settings of the last
+PAGE. All are zero after reset and after START, except PC, which takes the start address.
 
 .. list-table::
    :header-rows: 1
@@ -467,7 +474,8 @@ PC, which takes the start address.
      - [0] fail
      - stop the sequencer with pass (0) or fail (1)
 
-Opcodes 0xA to 0xE execute as NOP. Branch conditions, over the planes in PMASK at the branch:
+Bits outside an instruction's fields are ignored. Opcodes 0xA to 0xE execute as NOP. Branch conditions,
+over the planes in PMASK at the branch:
 
 .. list-table::
    :header-rows: 1
@@ -489,9 +497,10 @@ Opcodes 0xA to 0xE execute as NOP. Branch conditions, over the planes in PMASK a
    * - 6 and 7
      - reserved (never holds in releases 1.0 to 1.2)
 
-Condition 5 reads the pools in the cycle of the branch, page in progress or not. Once a domain is full,
-every further due column in it is unrepairable, so a test can stop early or raise its threshold. For
-example, after a read page on all four planes:
+Every condition reads its inputs in the cycle of the branch, page in progress or not, so conditions 1 to
+3 see a read page's final results only after WAIT. Once a domain is full (condition 5), every further due
+column in it is unrepairable, so a test can stop early or raise its threshold. For example, after a read
+page on all four planes:
 
 .. code-block:: text
 

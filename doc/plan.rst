@@ -170,7 +170,8 @@ scheduled about 60 ps early, which this path loses, while the SRAM-to-SRAM loop 
 does not. No register is added. The change went in as an ECO on release 1.0's
 routed layout (*Scarban-BIST ECO 1*).
 
-The APB bridge holds CTRL and STATUS and reaches everything else through a four-phase request and
+The APB bridge holds CTRL and STATUS, answers every address outside the register map itself in the first
+access cycle, and reaches the core's registers, microcode and maps through a four-phase request and
 acknowledge. Address and data are held while the request is high, and the core's read data while its
 acknowledge is high, so only the request, the acknowledge and four status levels cross by synchronizer.
 

@@ -220,7 +220,8 @@ handshake.
    * - ``apb_presetn`` alone
      - from the third ``apb_clk`` edge after it falls
      - ``apb_pready``, ``apb_pslverr``, ``apb_prdata`` and ``sts_irq`` are low, so no APB transfer
-       completes. A running test continues.
+       completes. A running test continues, and ``sts_busy``, ``sts_done``, ``sts_fail`` and
+       STATUS.CORE_RESET keep following the core.
      - APB registers hold their reset values (CTRL = 0, IRQ pending cleared). The bridge accepts
        transfers from the fifth ``apb_clk`` edge after ``apb_presetn`` rises (the sixth if it rises
        inside the first stage's setup window), and a transfer that starts earlier waits with PREADY
@@ -331,7 +332,7 @@ Register map
      - REV
      - R
      - APB
-     - [7:0] minor and [15:8] major release number. Release 1.2 reads 0x0000_0102.
+     - [7:0] minor and [15:8] major release number. Release 1.3 reads 0x0000_0103.
    * - 0x400 + 4i
      - UCODE[i]
      - RW
@@ -382,8 +383,8 @@ reads 1 unless the test has ended by then (STATUS.DONE = 1).
 
 REV is answered by the bridge, as CTRL and STATUS are, so it reads without the handshake and also while
 the core is in reset. Each of its bits is driven by a tie cell with a tie cell of the other value placed
-beside it. A later revision that changes only the metal layers will therefore set REV to its own number
-(0x0000_0103, for example).
+beside it, so a revision that changes only the metal layers sets REV to its own number, as release 1.3
+does.
 
 Shared resources
 ~~~~~~~~~~~~~~~~
@@ -495,7 +496,7 @@ over the planes in PMASK at the branch:
    * - 5
      - some plane has a domain with no spare left (FLAGS.FULL_DOMAIN)
    * - 6 and 7
-     - reserved (never holds in releases 1.0 to 1.2)
+     - reserved (never holds in releases 1.0 to 1.3)
 
 Every condition reads its inputs in the cycle of the branch, page in progress or not, so conditions 1 to
 3 see a read page's final results only after WAIT. Once a domain is full (condition 5), every further due
@@ -527,6 +528,10 @@ Releases
    * - 1.2
      - REV
      - 0x0000_0102
+   * - 1.3
+     - ``sts_busy``, ``sts_done`` and ``sts_fail`` hold through an APB reset alone, where releases 1.0
+       to 1.2 drop them for about five ``apb_clk`` cycles
+     - 0x0000_0103
 
 In release 1.0 condition 5 never holds and FLAGS[3] reads 0. Releases 1.0 and 1.1 do not decode 0x018,
 and no register tells those two apart. Firmware identifies the release by reading REV. PSLVERR means

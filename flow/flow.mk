@@ -5,8 +5,8 @@ REPAIR_DOMAINS ?= 8
 FLOW_RESULTS    = $(FLOW_WORK)/results/asap7/scarban_bist/base
 FLOW_REPORTS    = $(FLOW_WORK)/reports/asap7/scarban_bist/base
 
-# The released layout: release 1.2, ECO 2 on release 1.1's 8_eco1
-RELEASED ?= 9_eco2
+# The released layout: release 1.3, ECO 3 on release 1.2's 9_eco2
+RELEASED ?= 10_eco3
 
 # The platform assigns DONT_USE_CELLS outright, so DFFHQx4 (which has no scan
 # twin) can only be added from make's command line, with the platform's list.
@@ -324,7 +324,7 @@ spare-reach-fault: spare-reach
 # other value beside it for a metal-only change. The check must fail on a
 # copy with bit 1's spare tie moved 30 um away.
 REV_TIES     = $(FLOW_WORK)/rev_ties
-REV_EXPECTED = 0x0102
+REV_EXPECTED ?= 0x0103
 
 rev-ties:
 	mkdir -p $(REV_TIES)
@@ -344,6 +344,74 @@ rev-ties-fault:
 	  openroad -no_init -exit scripts/rev_ties.tcl > $(REV_TIES)/fault.log 2>&1; \
 	  then cat $(REV_TIES)/fault.log; echo "rev_ties passed a spare tie moved away"; exit 1; fi
 	grep '^FAIL  bit 1: eco2_rev1_other' $(REV_TIES)/fault.log
+
+# ECO 3 (release 1.3)
+# Release 1.3's sources are release 1.2's with eco/eco3.patch applied as well.
+# eco3.tcl edits release 1.2's 9_eco2 in its metal layers alone and leaves the
+# changed nets without wires, and eco3_route.tcl routes them into the fill
+# stage of the eco3 variant, with the DRT-1231 retry of ECO 2.
+ECO3_SOURCES = build/eco3/src
+ECO3_SYNTH   = build/eco3/flow
+ECO3_RESULTS = $(FLOW_WORK)/results/asap7/scarban_bist/eco3
+
+.PHONY: eco3-sources eco3-synth eco3 eco3-report eco3-fillers eco3-fillers-fault
+
+eco3-sources:
+	rm -rf $(ECO3_SOURCES)
+	mkdir -p $(ECO3_SOURCES)
+	cp -r rtl model tb tests $(ECO3_SOURCES)/
+	patch -p1 -s -d $(ECO3_SOURCES) --no-backup-if-mismatch < eco/eco1.patch
+	patch -p1 -s -d $(ECO3_SOURCES) --no-backup-if-mismatch < eco/eco2.patch
+	patch -p1 -s -d $(ECO3_SOURCES) --no-backup-if-mismatch < eco/eco3.patch
+
+eco3-synth: eco3-sources
+	$(ORFS) WORK_HOME=$(abspath $(ECO3_SYNTH)) RTL_DIR=$(abspath $(ECO3_SOURCES))/rtl \
+	  KIT_MODULES=$(CURDIR)/flow/rev_ties.v synth
+
+eco3:
+	rm -rf $(ECO3_RESULTS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco3.tcl RUN_LOG_NAME_STEM=10_eco3 \
+	  ECO_RESULTS_DIR=$(abspath $(ECO3_RESULTS)) ECO3_START=$(abspath $(FLOW_RESULTS))/9_eco2
+	test -s $(ECO3_RESULTS)/eco_unrouted.odb
+	for attempt in 1 2 3; do \
+	  if $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco3_route.tcl RUN_LOG_NAME_STEM=10_eco3_route$$attempt \
+	    ECO_RESULTS_DIR=$(abspath $(ECO3_RESULTS)); then break; fi; \
+	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' \
+	    $(ECO2_LOGS)/10_eco3_route$$attempt.log | head -n 1); \
+	  test -n "$$pin" || { echo "eco3: route try $$attempt failed, not on DRT-1231"; exit 1; }; \
+	  echo "eco3: route try $$attempt stopped on $$pin without access point"; \
+	  echo "$$pin" >> $(ECO3_RESULTS)/no_access.txt; \
+	done
+	test -s $(ECO3_RESULTS)/6_1_fill.odb
+	cp $(ECO3_RESULTS)/6_1_fill.sdc $(ECO3_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=eco3 do-6_report do-gds
+	for suffix in odb gds spef sdc v def; do cp $(ECO3_RESULTS)/6_final.$$suffix $(FLOW_RESULTS)/10_eco3.$$suffix; done
+
+eco3-report:
+	$(call routed_figures,10_eco3,10_eco3_drc.rpt)
+
+# ECO 3 adds no cell, so every filler of release 1.2 must still be in place.
+# The check must fail on a copy of the layout with one filler removed.
+ECO3_FILLERS = $(FLOW_WORK)/eco3_fillers
+
+eco3-fillers:
+	mkdir -p $(ECO3_FILLERS)
+	FILLERS_START=$(FLOW_RESULTS)/9_eco2.odb FILLERS_LIST=$(ECO3_FILLERS)/start.txt \
+	  openroad -no_init -exit scripts/eco1_fillers.tcl
+	FILLERS_FINAL=$(FLOW_RESULTS)/10_eco3.odb FILLERS_LIST=$(ECO3_FILLERS)/start.txt \
+	  openroad -no_init -exit scripts/eco1_fillers.tcl | tee $(ECO3_FILLERS)/check.log
+	grep -q '^PASS  ' $(ECO3_FILLERS)/check.log
+
+eco3-fillers-fault: eco3-fillers
+	echo 'read_db $(FLOW_RESULTS)/10_eco3.odb; set block [ord::get_db_block]; \
+	  foreach inst [$$block getInsts] { if {[[$$inst getMaster] getType] eq "CORE_SPACER" \
+	    && [lindex [$$inst getLocation] 1] < 20000} { odb::dbInst_destroy $$inst; break } }; \
+	  write_db $(ECO3_FILLERS)/damaged.odb' > $(ECO3_FILLERS)/damage.tcl
+	openroad -no_init -exit $(ECO3_FILLERS)/damage.tcl
+	if FILLERS_FINAL=$(ECO3_FILLERS)/damaged.odb FILLERS_LIST=$(ECO3_FILLERS)/start.txt \
+	  openroad -no_init -exit scripts/eco1_fillers.tcl > $(ECO3_FILLERS)/fault.log 2>&1; \
+	  then cat $(ECO3_FILLERS)/fault.log; echo "eco1_fillers passed a filler removed with no cell over it"; exit 1; fi
+	grep '^FAIL  filler' $(ECO3_FILLERS)/fault.log
 
 # Hand-off views of the released block (RELEASED, or VIEWS_STEM)
 # Each corner's timing models are a late and an early library, which the die

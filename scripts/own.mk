@@ -153,13 +153,13 @@ scan-flop-proof:
 	grep -q 'proof did fail' $(SCAN_FLOP_WORK)/capture.log
 	echo "scan-flop-proof: SE low gives a counterexample, as it must"
 
-# Release 1.2's bench at 16 repair domains
+# Release 1.3's bench at 16 repair domains
 # The sign-off bench builds the design at 8 domains. The bench takes 16 from
 # a define and must then pass every run of its list, and fail the full-domain
 # run with condition 5 cut to plane 0. The RTL takes 8 or 16 domains only, so
 # there is no run at 4.
 BENCH16_WORK   ?= build/bench_d16
-BENCH16_DESIGN  = eco/eco2_design.json
+BENCH16_DESIGN  = eco/eco3_design.json
 BENCH16_TEST    = +test=full_branch+full_reads+full_reset +period_ns=1.25
 bench16_build = rm -rf $(2) && mkdir -p $(2) && \
 	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
@@ -191,14 +191,14 @@ bench16_runs = mkdir -p $(1)/runs && \
 
 .PHONY: bench-d16 bench-d16-fault-sources bench-d16-fault
 
-bench-d16: eco2-sources
-	test -s $(ECO2_SOURCES)/rtl/rev_ties.v
-	$(call bench16_build,$(ECO2_SOURCES),$(BENCH16_WORK))
+bench-d16: eco3-sources
+	test -s $(ECO3_SOURCES)/rtl/rev_ties.v
+	$(call bench16_build,$(ECO3_SOURCES),$(BENCH16_WORK))
 	$(call bench16_runs,$(BENCH16_WORK))
 
 # The damaged sources are a target of their own, because make expands the
 # build's file list before the first line of a recipe runs. Release 1.1's
-# patch is damaged, and release 1.2's goes on top of it unchanged.
+# patch is damaged, and those of releases 1.2 and 1.3 go on top of it unchanged.
 bench-d16-fault-sources:
 	rm -rf $(BENCH16_WORK)_fault
 	mkdir -p $(BENCH16_WORK)_fault/src
@@ -207,6 +207,7 @@ bench-d16-fault-sources:
 	patch -s -d $(BENCH16_WORK)_fault --no-backup-if-mismatch eco1.patch < eco/faults/cond5_one_plane.patch
 	patch -p1 -s -d $(BENCH16_WORK)_fault/src --no-backup-if-mismatch < $(BENCH16_WORK)_fault/eco1.patch
 	patch -p1 -s -d $(BENCH16_WORK)_fault/src --no-backup-if-mismatch < eco/eco2.patch
+	patch -p1 -s -d $(BENCH16_WORK)_fault/src --no-backup-if-mismatch < eco/eco3.patch
 
 bench-d16-fault: bench-d16-fault-sources
 	test -s $(BENCH16_WORK)_fault/src/rtl/scarban_bist.v

@@ -1,5 +1,5 @@
 # REV bits of the layout: each from a tie cell, with one of the other value beside it
-# Run as: REV_DB=9_eco2.odb REV_EXPECTED=0x0102 openroad -no_init -exit scripts/rev_ties.tcl
+# Run as: REV_DB=10_eco3.odb REV_EXPECTED=0x0103 openroad -no_init -exit scripts/rev_ties.tcl
 
 read_db $::env(REV_DB)
 set block [ord::get_db_block]
@@ -11,14 +11,16 @@ proc fail {text} {
   incr failed
 }
 
-# A bit's value is the tie cell that drives its AO22's A2 pin directly, and
-# the tie of the other value must abut it in the same row.
+# A bit's value is the tie cell that drives its AO22's A2 pin directly. That
+# cell is one of the bit's pair, eco2_rev<bit>_tie and eco2_rev<bit>_other,
+# and the other cell of the pair must be of the other value, drive no net
+# and abut it in the same row.
 set value 0
 for {set bit 0} {$bit < 16} {incr bit} {
   set data [$block findInst eco2_rev${bit}_data]
-  set other [$block findInst eco2_rev${bit}_other]
-  if {$data eq "NULL" || $other eq "NULL"} {
-    fail "bit $bit has no eco2_rev${bit}_data or eco2_rev${bit}_other"
+  set pair [list [$block findInst eco2_rev${bit}_tie] [$block findInst eco2_rev${bit}_other]]
+  if {$data eq "NULL" || "NULL" in $pair} {
+    fail "bit $bit has no eco2_rev${bit}_data, eco2_rev${bit}_tie or eco2_rev${bit}_other"
     continue
   }
   set net [[$data findITerm A2] getNet]
@@ -28,6 +30,12 @@ for {set bit 0} {$bit < 16} {incr bit} {
     continue
   }
   set tie [[lindex $drivers 0] getInst]
+  set names [lmap inst $pair {$inst getName}]
+  if {[$tie getName] ni $names} {
+    fail "bit $bit: [$net getName] is driven by [$tie getName], not by a cell of its pair"
+    continue
+  }
+  set other [lindex [lmap inst $pair {expr {[$inst getName] ne [$tie getName] ? $inst : [continue]}}] 0]
   switch -glob -- [[$tie getMaster] getName] {
     TIEHI* { set level 1; set other_kind TIELO* }
     TIELO* { set level 0; set other_kind TIEHI* }

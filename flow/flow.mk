@@ -398,7 +398,7 @@ eco3-fillers:
 	mkdir -p $(ECO3_FILLERS)
 	FILLERS_START=$(FLOW_RESULTS)/9_eco2.odb FILLERS_LIST=$(ECO3_FILLERS)/start.txt \
 	  openroad -no_init -exit scripts/eco1_fillers.tcl
-	FILLERS_FINAL=$(FLOW_RESULTS)/10_eco3.odb FILLERS_LIST=$(ECO3_FILLERS)/start.txt \
+	FILLERS_FINAL=$(FLOW_RESULTS)/10_eco3.odb FILLERS_LIST=$(ECO3_FILLERS)/start.txt FILLERS_NO_CELLS=1 \
 	  openroad -no_init -exit scripts/eco1_fillers.tcl | tee $(ECO3_FILLERS)/check.log
 	grep -q '^PASS  ' $(ECO3_FILLERS)/check.log
 
@@ -408,7 +408,7 @@ eco3-fillers-fault: eco3-fillers
 	    && [lindex [$$inst getLocation] 1] < 20000} { odb::dbInst_destroy $$inst; break } }; \
 	  write_db $(ECO3_FILLERS)/damaged.odb' > $(ECO3_FILLERS)/damage.tcl
 	openroad -no_init -exit $(ECO3_FILLERS)/damage.tcl
-	if FILLERS_FINAL=$(ECO3_FILLERS)/damaged.odb FILLERS_LIST=$(ECO3_FILLERS)/start.txt \
+	if FILLERS_FINAL=$(ECO3_FILLERS)/damaged.odb FILLERS_LIST=$(ECO3_FILLERS)/start.txt FILLERS_NO_CELLS=1 \
 	  openroad -no_init -exit scripts/eco1_fillers.tcl > $(ECO3_FILLERS)/fault.log 2>&1; \
 	  then cat $(ECO3_FILLERS)/fault.log; echo "eco1_fillers passed a filler removed with no cell over it"; exit 1; fi
 	grep '^FAIL  filler' $(ECO3_FILLERS)/fault.log

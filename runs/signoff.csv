@@ -44,3 +44,18 @@ scarban_bist-eco2,setup_slack_ns,0.283813
 scarban_bist-eco2,synth_cells,37457
 scarban_bist-eco2,timed_endpoints,28676
 scarban_bist-eco2,wire_length_um,191970
+scarban_bist-eco3,bench_map_latency,9
+scarban_bist-eco3,bench_page_cycles,1024
+scarban_bist-eco3,cell_area_um2,5812.94
+scarban_bist-eco3,core_area_um2,16803.2
+scarban_bist-eco3,die_area_um2,18202.8
+scarban_bist-eco3,excepted_endpoints,6818
+scarban_bist-eco3,exceptions,17
+scarban_bist-eco3,hold_slack_ns,0.008183
+scarban_bist-eco3,max_delays_ns,1.25
+scarban_bist-eco3,period_ns,1.25
+scarban_bist-eco3,power_mw,41.4184
+scarban_bist-eco3,setup_slack_ns,0.283928
+scarban_bist-eco3,synth_cells,37568
+scarban_bist-eco3,timed_endpoints,28676
+scarban_bist-eco3,wire_length_um,191981

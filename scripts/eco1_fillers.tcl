@@ -47,7 +47,14 @@ foreach inst [$block getInsts] {
     dict lappend added [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
   }
 }
-if {[dict size $added] == 0} {
+# A change of the metal layers alone (FILLERS_NO_CELLS=1) must add no cell
+# and keep every filler.
+set no_cells [expr {[info exists ::env(FILLERS_NO_CELLS)] && $::env(FILLERS_NO_CELLS)}]
+if {$no_cells && [dict size $added]} {
+  puts "FAIL  [llength [concat {*}[dict values $added]]] cells added, where none may be"
+  exit 1
+}
+if {!$no_cells && [dict size $added] == 0} {
   error "eco1_fillers: no cell added since the start layout"
 }
 
@@ -79,11 +86,15 @@ dict for {name box} $start_fillers {
     incr stray
   }
 }
-if {$removed == 0} {
-  error "eco1_fillers: no filler of the start layout was removed"
-}
 if {$stray} {
   puts "FAIL  $stray of $removed removed fillers lay under no added cell"
   exit 1
+}
+if {$no_cells} {
+  puts "PASS  every one of [dict size $start_fillers] fillers of the start layout in place, no cell added"
+  exit
+}
+if {$removed == 0} {
+  error "eco1_fillers: no filler of the start layout was removed"
 }
 puts "PASS  $removed removed fillers, each under one of [llength [concat {*}[dict values $added]]] added cells"

@@ -26,18 +26,21 @@ start = "build/$work/results/asap7/scarban_bist/base/9_eco2.odb"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 
 
-# ECO size against release 1.2's layout: no cell, and a few nets
+# ECO size against release 1.2's layout of about 41,800 nets. Sign-off
+# counts a cell as added when it gains its first signal net, and the edit
+# connects two tie cells that had none (a spare cluster's TIEHI and REV bit
+# 0's other tie). The router also reroutes neighbours of the changed nets.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 50
+max = 100
 
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 2
 
 # Modes, functional first
 [[mode]]

@@ -14,9 +14,14 @@ PSLVERR before now reads 0x0000_0102. Release 1.1 added FLAGS[3] FULL_DOMAIN and
 the late and early timing models (Hand-off views below). The clock figures below are release 1.2's, from
 run p14.
 
-A metal-only release changes only the block's M2 to M7 and V1 to V6, so the logic wafer's base-layer
+Release 1.3 is built but not yet released. It is a change of the metal layers alone, which keeps
+``sts_busy``, ``sts_done`` and ``sts_fail`` following the core through an APB reset and reads 0x0000_0103
+from REV (*Scarban-BIST ECO 3*). Its ports and pins are release 1.2's.
+
+A metal-only release changes only the block's routing metal and vias, so the logic wafer's base-layer
 masks stay, and the die takes the block's GDS again for those metal and via masks alone. No cell, pin or
-port moves.
+port moves. In run p15's layout of release 1.3 the changed nets have wires on M2 to M6 and vias V1 to
+V5, and M1 changes only where a new VIA12 lands on a cell pin (read from the routes in its DEF).
 
 Die requirements
 ----------------

@@ -174,6 +174,8 @@ The APB bridge holds CTRL and STATUS, answers every address outside the register
 access cycle, and reaches the core's registers, microcode and maps through a four-phase request and
 acknowledge. Address and data are held while the request is high, and the core's read data while its
 acknowledge is high, so only the request, the acknowledge and four status levels cross by synchronizer.
+The synchronizers of the status levels and of the core's reset level take no APB reset, since they carry
+core state, so an APB reset alone leaves the status pins and STATUS following the core.
 
 Release 1.2 adds REV, the release number, to the bridge. Its 16 bits are tie cells, and a read of 0x018
 loads them into prdata[15:0] and clears PSLVERR in the cycle that the bridge accepts the transfer, so REV
@@ -356,7 +358,8 @@ Spare cells
 
 Release 1.2 is ECO 2 on release 1.1's routed layout, with every start cell kept in place. It is the next
 revision of the base layers. Besides the REV logic and its tie cells it adds 36 clusters of spare cells,
-so that a later release can be made by a change of the metal layers alone.
+so that a later release can be made by a change of the metal layers alone. Release 1.3 is such a change
+(*Scarban-BIST ECO 3*): it takes one cluster's TIEHI and the other tie of REV bit 0, and adds no cell.
 
 Clusters
 ~~~~~~~~
@@ -471,8 +474,9 @@ SS figure is about 0.01%.
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
 
-A metal-only change alters the routing layers M2 to M7 and the vias V1 to V6 and nothing else. Every
-cell's own layers up to M1 stay as they are, and so does the power grid. Within that, a change can:
+A metal-only change alters the routing layers M2 to M7, the vias V1 to V6, and M1 only where a new
+VIA12 lands on a cell pin. Every cell's own layers below M1 stay as they are, and so does the power grid.
+Within that, a change can:
 
 - cut any pin of a spare from its cluster's TIELO and connect it to functional nets;
 - use a cluster's TIEHI or TIELO as a constant;

@@ -3,7 +3,7 @@ Runs
 
 Every run that decided something, in order. ``signoff.csv`` holds the main figures of run p7b for ``scarban_bist``, written
 by ``signoff run --record`` (it held run p5's before, and run p2b's until the outline was frozen), those of run p11 for
-``scarban_bist-eco1`` and those of run p13 for ``scarban_bist-eco2``, against which the sign-off check ``record`` holds later runs. Slack is at the SS corner in func mode unless a record says
+``scarban_bist-eco1``, those of run p13 for ``scarban_bist-eco2`` and those of run p15 for ``scarban_bist-eco3``, against which the sign-off check ``record`` holds later runs. Slack is at the SS corner in func mode unless a record says
 otherwise. Placement slack is with ideal clocks and placement parasitics. Figures that rest on the SRAMs'
 typical-only timing view are estimates.
 
@@ -175,3 +175,14 @@ typical-only timing view are estimates.
      - 0
      - 5,813
      - `p14_release12.rst <p14_release12.rst>`_
+   * - p15
+     - 9c8ae59
+     - release 1.3 from a clean checkout: ``make signoff`` with ``--record`` (SIGNOFF FAIL on two ECO 3
+       goals, set before the run and since revised) and ``make views``
+     - +283.9
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 5,813
+     - `p15_eco3.rst <p15_eco3.rst>`_

@@ -139,3 +139,17 @@ the flat timing at every group, check and corner, and -0.61 to +0.37 ps with the
 -0.24 to +0.28 ps with 10 fF and 0.00 ps with 20 fF. The model fault failed its two rows, the pin map
 came out unchanged and every damaged LEF was refused. The LEF has run p14's checksum
 (``d4f64d81...``), and the netlist is new (``47fd72c9...``).
+
+Release bars on this layout
+---------------------------
+
+With the revised goals and the recorded rows committed (a437c36), ``make eco3-fillers-fault`` and then
+``signoff run signoff/scarban_bist_eco3.toml --release`` ran again on this run's build. Both passed::
+
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 65 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS scarban_bist-eco3: 31 passed; not applicable: antenna, rebuilt, levels
+
+``report.json`` reads ``release: true`` with nothing pending. This is not release 1.3's run. The layout
+came from 9c8ae59's ``make signoff``, and the checks were run one by one after it.

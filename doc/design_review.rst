@@ -248,7 +248,7 @@ domains and the order of APB reads. No serious fault was found. The minor ones f
      - Every input of a spare, CLK included, is tied to its cluster's TIELO. ``flow/eco2.tcl`` stops if an
        input of a new cell is unconnected or a spare input is on another net than its own cluster's TIELO.
      - The script's own stop, run before the route of every ECO 2 run.
-     - passes in run p13
+     - passes in runs p13 to p16
    * - DR-25
      - medium
      - A spare flip-flop with its clock tied is an unclocked register pin in the timer's check_setup and
@@ -257,8 +257,9 @@ domains and the order of APB reads. No serious fault was found. The minor ones f
      - The spares stay unclocked. Any exception that sign-off needs for them names the spare cells alone,
        with its reason. Only ``frozen`` needed one, for its clock-tree item, which counts every added
        flip-flop.
-     - Sign-off ``constrained``, ``crossings`` and ``frozen`` of ``scarban_bist-eco2``.
-     - pass in run p13, ``constrained`` and ``crossings`` with no entry for the spares
+     - Sign-off ``constrained``, ``crossings`` and ``frozen`` of ``scarban_bist-eco2``, and of
+       ``scarban_bist-eco3`` on release 1.3's layout, which keeps the spares.
+     - pass in runs p14 and p16, ``constrained`` and ``crossings`` with no entry for the spares
    * - DR-26
      - medium
      - The plan's spare-cell section first gave a 7 by 5 grid of 29 clusters while the script builds 8
@@ -267,7 +268,7 @@ domains and the order of APB reads. No serious fault was found. The minor ones f
      - The plan derives the 8 by 6 grid and its 36 clusters. The damaged copy removes the cluster that
        serves the worst register, and a cluster counts as whole by the kind and number of its cells.
      - ``make spare-reach`` and ``make spare-reach-fault``.
-     - worst register 14.86 um in run p13, and 48 over 20 um on the copy without its cluster
+     - worst register 14.86 um in run p16, and 48 over 20 um on the copy without its cluster
    * - DR-27
      - minor
      - ``flow/rev_ties.v`` keeps the REV tie pairs in synthesis, but a floorplan built from that netlist
@@ -277,7 +278,7 @@ domains and the order of APB reads. No serious fault was found. The minor ones f
        synthesis serves the equivalence check alone (*Scarban-BIST ECO 2*, REV logic).
      - ``make rev-ties`` reads REV back from the layout's tie cells and checks that each bit's other tie
        is beside it, and ``make rev-ties-fault`` must fail with one moved away.
-     - 0x0102 with 16 abutting pairs in run p13, and the damaged copy fails
+     - 0x0103 with 16 abutting pairs in run p16, and the damaged copy fails
 
 One finding of the first review was not taken. It held that sign-off reads only a ``FIGURE cycles`` line,
 so the goals on ``page_cycles`` and ``map_latency`` could not be judged. The bench check records every
@@ -291,3 +292,8 @@ For release 1.2, REV reads during a core reset, during an APB reset and in the f
 writes to REV with each PSTRB, PSEL without PENABLE, back-to-back transfers and the equivalence of the
 ECO's select with the RTL were worked through and held. The bench run ``apb_errors+revision`` covers the
 reads and writes, and sign-off ``equiv`` the select.
+
+Release 1.3's change (ECO 3) mends a bug and leaves the architecture as it was, so it had no review of its
+own. Its tests are the bench run ``apb_errors+revision+apb_reset_status`` (an APB reset of minimum length
+in mid-test and after a failing STOP, with the status pins checked at every ``apb_clk`` edge) and the
+four-state check with the synchronizers unreset, and ``make rev-ties`` reads its REV value from the layout.

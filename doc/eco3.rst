@@ -44,11 +44,12 @@ The nets whose pins changed lose their wires and are routed again, incrementally
 own. A route that stops on a pin without access point (DRT-1231) is tried again with that pin's net
 routed as well, as in ECO 2.
 
-In run p15 the eight gates took the TIEHI of cluster c32, beside the microcode SRAM, at most 6.78 um
-away, and three nets were routed in 14 min with no marker. The router also took up 49 neighbouring nets,
-37 of them clock nets, so sign-off counted 53 nets rerouted. Sign-off read +283.9 ps of setup at SS and +8.2 ps of hold at FF, against release 1.2's
-+283.8 ps and +8.2 ps, and the ``core_clk`` insertion and skew at SS moved from 279.9 ps and 36.9 ps to
-280.3 ps and 37.4 ps.
+In runs p15 and p16 the eight gates took the TIEHI of cluster c32, beside the microcode SRAM, at most
+6.78 um away, and the three nets were routed with no marker (in 14 and 12 min, to the same DEF). The
+router also took up 49 neighbouring nets, 37 of them clock nets, so sign-off counted 53 nets rerouted.
+Sign-off read +283.9 ps of setup at SS and +8.2 ps of hold at FF, against release 1.2's +283.8 ps and
++8.2 ps, and the ``core_clk`` insertion and skew at SS moved from 279.9 ps and 36.9 ps to 280.3 ps and
+37.4 ps.
 
 Sign-off
 --------

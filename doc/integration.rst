@@ -5,23 +5,19 @@ Scarban-BIST is delivered as one flat block for the logic wafer of the bonded di
 the die must provide around it and what the block assumes of the die. Port timing and behaviour are in
 *Scarban-BIST interface*, and the floorplan and clocking in *Scarban-BIST plan*.
 
-Release 1.2 adds the REV register at 0x018 (*Scarban-BIST interface*, Register map), which firmware reads
-to tell the release, and 36 clusters of spare cells, so that the next release can be a change of the metal
-layers alone (*Scarban-BIST plan*, Spare cells). Its ports, pins, outline, clock tree and power grid are
-those of releases 1.0 and 1.1, so the die's floorplan, routing to the block and clock plan stay as they
-were, and the pin map is unchanged. The register map gains one row, and an access to 0x018 that answered
-PSLVERR before now reads 0x0000_0102. Release 1.1 added FLAGS[3] FULL_DOMAIN and branch condition 5 and
-the late and early timing models (Hand-off views below). The clock figures below are release 1.2's, from
-run p14.
-
-Release 1.3 is built but not yet released. It is a change of the metal layers alone, which keeps
-``sts_busy``, ``sts_done`` and ``sts_fail`` following the core through an APB reset and reads 0x0000_0103
-from REV (*Scarban-BIST ECO 3*). Its ports and pins are release 1.2's.
+Release 1.3 keeps ``sts_busy``, ``sts_done``, ``sts_fail`` and STATUS.CORE_RESET following the core
+through an APB reset alone, and REV reads 0x0000_0103 (*Scarban-BIST ECO 3*). It is a change of the metal
+layers alone, so its ports, pins, outline, clock-tree cells and power grid are release 1.2's, and the pin map is
+unchanged. Release 1.2 added the REV register at 0x018 (*Scarban-BIST interface*, Register map), which
+firmware reads to tell the release, and 36 clusters of spare cells for metal-only changes (*Scarban-BIST
+plan*, Spare cells). Release 1.1 added FLAGS[3] FULL_DOMAIN and branch condition 5 and the late and early
+timing models (Hand-off views below). The die's floorplan, routing to the block and clock plan have stayed
+as they were since release 1.0. The clock figures below are release 1.3's, from run p16.
 
 A metal-only release changes only the block's routing metal and vias, so the logic wafer's base-layer
 masks stay, and the die takes the block's GDS again for those metal and via masks alone. No cell, pin or
-port moves. In run p15's layout of release 1.3 the changed nets have wires on M2 to M6 and vias V1 to
-V5, and M1 changes only where a new VIA12 lands on a cell pin (read from the routes in its DEF).
+port moves. In release 1.3's layout the changed nets have wires on M2 to M6 and vias V1 to V5, and M1
+changes only where a new VIA12 lands on a cell pin (read from the routes in run p15's DEF).
 
 Die requirements
 ----------------
@@ -67,7 +63,7 @@ Clocks
 ``core_clk`` enters at the north edge, within 4 um east of the microcode SRAM. ``apb_clk`` and
 ``scan_clk`` also enter on the north edge. ``apb_clk`` is asynchronous to ``core_clk``, and every crossing
 between them is bounded to one ``core_clk`` period. The die's clock generator sees each tree as one load
-with the insertion delays below, measured in run p14 on the released layout of release 1.2 with its extracted
+with the insertion delays below, measured in run p16 on the released layout of release 1.3 with its extracted
 parasitics by ``flow/clock_report.tcl`` (``make clock-report-final`` and ``make clock-report-final-ff``).
 
 .. list-table::
@@ -80,24 +76,24 @@ parasitics by ``flow/clock_report.tcl`` (``make clock-report-final`` and ``make 
      - register skew (ps)
    * - ``core_clk``
      - SS
-     - 260.5
-     - 279.9
-     - 36.9
+     - 260.6
+     - 280.3
+     - 37.4
    * - ``core_clk``
      - FF
-     - 161.3
-     - 178.6
-     - 30.6
+     - 161.4
+     - 179.0
+     - 31.1
    * - ``apb_clk``
      - SS
-     - 139.8
-     - 142.8
+     - 139.6
+     - 142.7
      - 7.1
    * - ``apb_clk``
      - FF
-     - 84.6
-     - 86.1
-     - 4.1
+     - 84.3
+     - 86.0
+     - 4.2
 
 The plan's limit is 350 ps of insertion and 80 ps of skew at SS. The port budgets in *Scarban-BIST
 interface* count from the mean register arrival, so a die that balances its own registers to the mean
@@ -116,40 +112,40 @@ offsets from the mean register arrival are:
      - FF (ps)
    * - ``u_lane0/u_count/u_macro/clk``
      - -60
-     - -57.8
+     - -57.9
      - -36.9
    * - ``u_lane0/u_map/u_macro/clk``
      - -60
-     - -55.5
-     - -35.4
+     - -55.6
+     - -35.5
    * - ``u_lane1/u_count/u_macro/clk``
      - -60
-     - -56.9
-     - -37.5
+     - -56.8
+     - -37.3
    * - ``u_lane1/u_map/u_macro/clk``
      - -60
-     - -58.5
-     - -38.1
+     - -58.4
+     - -38.0
    * - ``u_lane2/u_count/u_macro/clk``
      - -60
-     - -53.5
-     - -34.7
+     - -53.7
+     - -34.8
    * - ``u_lane2/u_map/u_macro/clk``
      - -60
-     - -59.6
-     - -39.4
+     - -59.4
+     - -39.3
    * - ``u_lane3/u_count/u_macro/clk``
      - -60
-     - -67.8
-     - -43.5
+     - -67.9
+     - -43.6
    * - ``u_lane3/u_map/u_macro/clk``
      - -60
-     - -58.7
+     - -58.8
      - -37.7
    * - ``u_ucode/u_macro/clk``
      - -60
-     - -49.4
-     - -30.7
+     - -49.5
+     - -30.8
 
 The schedule is set at SS, and at FF the whole tree is faster, so the offsets shrink with it. The die
 needs no allowance for them at its own registers, because every SRAM path starts and ends inside the
@@ -161,7 +157,7 @@ Power
 The block's grid ends on M7. M8 and M9 belong to the die grid, which is assumed to land on the block's M7
 straps with one VDD and one VSS strap every 20 um on M8. Sign-off's static IR-drop analysis feeds the
 grid only at those crossings (``signoff/power_sources.toml``, written by ``scripts/power_sources.tcl``),
-and in run p10 it read 1.89% on VDD and 1.81% on VSS at 41.42 mW (TT, the workload's activity).
+and in run p16 it read 1.89% on VDD and 1.81% on VSS at 41.42 mW (TT, the workload's activity).
 That drop is the block's share of the 3% per rail of the specification, and the die grid's own drop
 comes on top of it.
 
@@ -204,8 +200,8 @@ the last scan pattern and the reset that follows it.
 Hand-off views
 --------------
 
-``make views`` writes the hand-off set of the released layout (``9_eco2``, release 1.1's layout after
-ECO 2) into ``build/flow/views``:
+``make views`` writes the hand-off set of the released layout (``10_eco3``, release 1.2's layout after
+ECO 3) into ``build/flow/views``:
 
 .. list-table::
    :header-rows: 1
@@ -248,7 +244,7 @@ SE pins are held at 1 in place of the ``scan_en`` port, because OpenSTA passes n
 clock gate whose SE pin is held. The spare flip-flops of release 1.2 have SE tied low and are left out of
 that hold. ``make handoff-sdc-check`` reads each hand-off SDC in plain OpenSTA with
 only the views and the kit's libraries, and compares the worst slack of every port group with the
-project's SDC on the same layout at SS and FF. In run p10 the largest difference was 0.89 ps.
+project's SDC on the same layout at SS and FF. In run p16 the largest difference was 0.88 ps.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -329,9 +325,9 @@ SPEF with the kit's libraries and from the models under a top with the block's p
 functional SDC without ``set_driving_cell`` and with every port budget counted from the clock at its port,
 and the derate lines above in the model session. A model may give at most 2 ps more slack and at most
 25 ps less than the netlist and SPEF, at every group, check and corner, and the target fails otherwise. In
-runs p11 and p12, on release 1.1's layout, every difference was 0.00 ps at the two decimals that the
-comparison prints, and so it was in runs p13 and p14 on release 1.2's layout. The table gives release
-1.1's slacks:
+run p16, on release 1.3's layout, every difference was 0.00 ps at the two decimals that the comparison
+prints, as it was on the layouts of releases 1.1 and 1.2 (runs p11 to p15). The table gives run p16's
+slacks:
 
 .. list-table::
    :header-rows: 1
@@ -346,139 +342,139 @@ comparison prints, and so it was in runs p13 and p14 on release 1.2's layout. Th
      - FF model minus flat (ps)
    * - page buffer in
      - setup
-     - 538.98
+     - 538.40
      - +0.00
-     - 557.23
+     - 556.62
      - +0.00
-     - 565.72
+     - 565.13
      - +0.00
    * - page buffer in
      - hold
-     - -165.83
+     - -165.53
      - +0.00
-     - -135.84
+     - -135.73
      - +0.00
-     - -120.63
+     - -120.69
      - +0.00
    * - page buffer out
      - setup
-     - 155.45
+     - 155.47
      - +0.00
-     - 269.87
+     - 269.97
      - +0.00
-     - 333.32
+     - 333.50
      - +0.00
    * - page buffer out
      - hold
-     - 289.40
+     - 289.45
      - +0.00
      - 214.12
      - +0.00
-     - 171.73
+     - 171.68
      - +0.00
    * - command in
      - setup
-     - 769.82
+     - 770.06
      - +0.00
-     - 767.18
+     - 767.41
      - +0.00
-     - 766.15
+     - 766.35
      - +0.00
    * - command in
      - hold
-     - -173.38
+     - -173.29
      - +0.00
-     - -137.05
+     - -136.99
      - +0.00
-     - -120.88
+     - -120.97
      - +0.00
    * - command out
      - setup
-     - 241.28
+     - 241.00
      - +0.00
-     - 365.93
+     - 365.71
      - +0.00
-     - 434.44
+     - 434.23
      - +0.00
    * - command out
      - hold
-     - 334.34
+     - 334.43
      - +0.00
-     - 249.88
+     - 249.97
      - +0.00
-     - 203.70
+     - 203.80
      - +0.00
    * - APB in
      - setup
-     - 4768.73
+     - 4717.70
      - +0.00
-     - 4898.72
+     - 4862.11
      - +0.00
-     - 4972.56
+     - 4943.77
      - +0.00
    * - APB in
      - hold
-     - -81.75
+     - -79.13
      - +0.00
-     - -66.32
+     - -65.79
      - +0.00
-     - -61.05
+     - -60.49
      - +0.00
    * - APB out
      - setup
-     - 4865.26
+     - 4865.10
      - +0.00
-     - 4960.00
+     - 4959.96
      - +0.00
-     - 5012.97
+     - 5013.01
      - +0.00
    * - APB out
      - hold
-     - 256.39
+     - 257.54
      - +0.00
-     - 183.07
+     - 183.95
      - +0.00
-     - 141.98
+     - 142.63
      - +0.00
    * - status
      - setup
-     - 4867.63
+     - 4866.09
      - +0.00
-     - 4960.60
+     - 4959.50
      - +0.00
-     - 5013.55
+     - 5012.65
      - +0.00
    * - status
      - hold
-     - 261.03
+     - 261.79
      - +0.00
-     - 185.93
+     - 186.54
      - +0.00
-     - 144.59
+     - 145.10
      - +0.00
    * - scan in
      - setup
-     - 1253.61
+     - 1254.90
      - +0.00
-     - 1259.80
+     - 1261.11
      - +0.00
-     - 1261.32
+     - 1261.11
      - +0.00
    * - scan out
      - setup
-     - 792.39
+     - 791.94
      - +0.00
-     - 909.64
+     - 909.39
      - +0.00
-     - 974.79
+     - 974.65
      - +0.00
    * - resets
      - setup
-     - 1020.72
+     - 1020.83
      - +0.00
-     - 1005.76
+     - 1005.91
      - +0.00
-     - 997.99
+     - 997.96
      - +0.00
 
 The scan and reset inputs and the scan outputs have no hold check. The input hold slacks are negative
@@ -491,14 +487,11 @@ of run p11). The largest
 differences are at SS, 49.5 ps on page buffer output hold, 46.3 ps on command output hold and 30.4 ps on
 APB input setup. Only APB output setup at SS stays within it, at 1.9 ps.
 
-On release 1.0's layout the comparison was also run with ``BUFx4_ASAP7_75t_L`` driving every data input, the driver of
-*Scarban-BIST interface* (``make model-compare MODEL_DRIVING_CELL=BUFx4_ASAP7_75t_L``), and with 10 fF and
-20 fF on every output (``MODEL_LOAD``). The differences stayed between -0.47 and +0.38 ps with the driver,
-and between -0.23 and +0.37 ps at 10 fF, which lies between two points of the tables. At 20 fF, a point of
-the tables, every difference was 0.00 ps.
-
-The SRAMs have only a typical timing view, derated by 10% each way at every corner, so every arc that
-passes an SRAM is an estimate.
+``make model-compare-off`` runs the comparison again with ``BUFx4_ASAP7_75t_L`` driving every data
+input, the driver of *Scarban-BIST interface* (``MODEL_DRIVING_CELL``), and with 10 fF and 20 fF on every
+output (``MODEL_LOAD``). In run p16 the differences stayed between -0.61 and +0.37 ps with the driver, and
+between -0.24 and +0.28 ps at 10 fF, which lies between two points of the tables. At 20 fF, a point of the
+tables, every difference was 0.00 ps.
 
 The SRAMs have only a typical timing view, derated by 10% each way at every corner, so every figure
 that includes an SRAM path is an estimate. That covers the SRAM input hold slacks and offsets of the

@@ -186,3 +186,14 @@ typical-only timing view are estimates.
      - 0
      - 5,813
      - `p15_eco3.rst <p15_eco3.rst>`_
+   * - p16
+     - 6f7dffe
+     - release 1.3 from a clean checkout: ``make signoff`` under ``--release`` and ``make views``, both
+       with exit 0, SIGNOFF PASS
+     - +283.9
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 5,813
+     - `p16_release13.rst <p16_release13.rst>`_

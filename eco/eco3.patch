@@ -84,7 +84,49 @@ diff -ruN a/rtl/apb_bridge.v b/rtl/apb_bridge.v
 diff -ruN a/tb/scarban_bist_tests.svh b/tb/scarban_bist_tests.svh
 --- a/tb/scarban_bist_tests.svh
 +++ b/tb/scarban_bist_tests.svh
-@@ -1186,6 +1186,194 @@
+@@ -638,7 +638,8 @@
+     write_reg(UCODE + 12'h3C0, 32'h1234_5678);
+     check_reg(UCODE + 12'h3C0, 32'h1234_5678, "UCODE[240]");
+ 
+-    // Core reset while a map read waits for a map clear: the read ends with PSLVERR
++    // Core reset two apb_clk cycles into a map read, before its request reaches the core: the read
++    // ends with PSLVERR
+     load_program("clear_wait");
+     start_program();
+     wait_clear();
+@@ -655,6 +656,31 @@
+     clear_irq();
+     run_program("clear_all");
+ 
++    // Core reset while the map read waits in the core. Its request is in the core four apb_clk
++    // cycles after the transfer starts and the clear runs for 256 core cycles, so a reset eight
++    // cycles in finds the read waiting there.
++    load_program("clear_wait");
++    start_program();
++    wait_clear();
++    fork
++      access(0, MAP + 12'(1 * 256 + 4 * 9), 32'h0, 4'h0, value, error, aborted);
++      begin
++        apb_cycles(8);
++        to_reset_point();
++        if (model.now >= model.clear_last) fail("the map clear ended before the core reset");
++        pulse_resets(1, 0, 40.0);
++      end
++    join
++    if (aborted || !error) fail($sformatf("map read in the core at a core reset: PSLVERR %b", error));
++    wait_core_ready();
++    clear_irq();
++    run_program("clear_all");
++
++    // The same entry is read first, because a completed read of another lane lowers the map read
++    // request of every lane
++    check_reg(MAP + 12'(1 * 256 + 4 * 9), 32'h0, "MAP[1][9] after the cancelled read");
++    check_maps_kept();
++
+     // APB reset alone while a test runs: the test goes on and its results stay readable
+     load_program("midpage");
+     start_program();
+@@ -1186,6 +1212,194 @@
      end
    endtask
  
@@ -279,7 +321,7 @@ diff -ruN a/tb/scarban_bist_tests.svh b/tb/scarban_bist_tests.svh
    // A run names one test or several joined by '+' (latency+map_reads), each from its own
    // power-on, in that order. Each test runs in a process of its own and is called once, which
    // keeps the functions of the compiled bench small.
-@@ -1216,6 +1404,7 @@
+@@ -1216,6 +1430,7 @@
          "full_reads":     index = 12;
          "full_reset":     index = 13;
          "revision":       index = 14;
@@ -287,7 +329,7 @@ diff -ruN a/tb/scarban_bist_tests.svh b/tb/scarban_bist_tests.svh
          default: begin
            fail({"unknown test ", names[k]});
            index = 0;
-@@ -1249,3 +1438,4 @@
+@@ -1249,3 +1464,4 @@
    `SCARBAN_TEST(12, test_full_reads)
    `SCARBAN_TEST(13, test_full_reset)
    `SCARBAN_TEST(14, test_revision)

@@ -124,6 +124,13 @@ patch = "eco/faults/status_sync_reset.patch"
 build = "make eco3-sources"
 fails = "bench"
 
+# Map read requests that keep their value through a core reset must not
+# pass. This fault edits release 1.0's core registers under the patches.
+[[fault]]
+patch = "eco/faults/map_request_unreset.patch"
+build = "make eco3-sources"
+fails = "bench"
+
 [[allow]]
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot*"]

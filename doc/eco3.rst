@@ -25,6 +25,10 @@ against the model. The sign-off bench allows 12 runs, so the test joins an exist
 ``faults`` check applies ``eco/faults/status_sync_reset.patch``, which puts the four synchronizers back on
 the APB reset, and ``eco/faults/rev_0102.patch``, and the bench must fail on each.
 
+The patch's bench also holds a test of release 1.0's core registers, which no ECO changed. In run
+``resets+reset_traffic`` a core reset lands while a map read waits in the core, and the next map reads
+must complete. Its fault, ``eco/faults/map_request_unreset.patch``, edits ``rtl/core_regs.v``.
+
 Layout edits
 ------------
 

@@ -197,3 +197,14 @@ typical-only timing view are estimates.
      - 0
      - 5,813
      - `p16_release13.rst <p16_release13.rst>`_
+   * - p17
+     - a60cab1
+     - ``make signoff`` under ``--release`` from a clean checkout with the map-read reset test and its
+       fault, SIGNOFF PASS with p16's layout
+     - +283.9
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 5,813
+     - `p17_map_read_reset.rst <p17_map_read_reset.rst>`_

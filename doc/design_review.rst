@@ -152,8 +152,11 @@ them.
        being performed.
      - ``core_regs`` watches the request while an access waits and cancels it if the request falls first.
      - Bench ``reset_traffic`` (APB reset during a map read behind a map clear, then a control write that
-       must take effect) and ``reset_sweep``.
-     - passes
+       must take effect) and ``reset_sweep``. Bench ``reset_cycles_rw`` and ``reset_cycles_start_map``:
+       each reset alone and both together at 40 ns, falling in each ``core_clk`` cycle of a microcode
+       write and read, a register read, a START and a map read and of the handshake's return after it,
+       each followed by a core-side access, in runs from a random start state.
+     - passes on RTL
    * - DR-17
      - serious
      - With shift defined but no capture cycle, capture on ``scan_clk`` would time paths between the

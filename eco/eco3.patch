@@ -126,7 +126,191 @@ diff -ruN a/tb/scarban_bist_tests.svh b/tb/scarban_bist_tests.svh
      // APB reset alone while a test runs: the test goes on and its results stay readable
      load_program("midpage");
      start_program();
-@@ -1186,6 +1212,194 @@
+@@ -781,6 +807,183 @@
+     check_results(4'hF, 1);
+   endtask
+ 
++  // DR-16, in core_clk steps: each reset alone and both together, at the minimum length (40 ns),
++  // falling in each core_clk cycle from one apb_clk period before a core-side transfer's setup
++  // phase to three apb_clk periods and two core_clk cycles past its completion. So it takes
++  // effect in every core_clk cycle of the transfer and of the handshake's return to low after
++  // it. Kinds: 0 microcode write, 1 microcode read, 2 register read (ADDR), 3 START, 4 map read
++  // (a granted entry of lane 1). Resets: 0 the APB reset alone, 1 the core reset alone, 2 both.
++  // A point with k < 0 applies no reset and measures the transfer.
++  bit [31:0] cycle_word0;
++  bit [31:0] cycle_word128;
++  bit [31:0] cycle_word130;
++  int        cycle_points;
++  int        cycle_map_entry;
++
++  task automatic cycle_point(input int kind, input int resets, input int k, output int cycles);
++    bit [31:0] value, expected, readback, data;
++    bit        error, aborted, core, apb, write, started;
++    bit [11:0] address, block;
++    bit [3:0]  strobe;
++    string     what;
++    core   = (k >= 0) && (resets != 0);
++    apb    = (k >= 0) && (resets != 1);
++    what   = $sformatf("cycle sweep kind %0d resets %0d step %0d", kind, resets, k);
++    write  = 0;
++    data   = 32'h0;
++    strobe = 4'h0;
++    block  = 12'h0;
++    case (kind)
++      0: begin
++        write    = 1;
++        address  = UCODE + 12'h200;
++        data     = random_word();
++        strobe   = 4'hF;
++        expected = data;
++      end
++      1: begin
++        address  = UCODE + 12'h208;
++        expected = cycle_word130;
++      end
++      2: begin
++        address  = ADDR;
++        expected = model.addr_value();
++      end
++      3: begin
++        write    = 1;
++        address  = START;
++        data     = {24'h0, (k % 2 == 0) ? 8'h90 : 8'h94};
++        strobe   = 4'hF;
++        block    = (k % 2 == 0) ? 12'hABC : 12'h123;
++        expected = model.addr_value();
++      end
++      default: begin
++        address  = MAP + 12'(256 + 4 * cycle_map_entry);
++        expected = {4'b0, model.lane[1].map[cycle_map_entry]};
++      end
++    endcase
++    fork
++      begin
++        @(negedge apb_clk);
++        access(write, address, data, strobe, value, error, aborted);
++      end
++      if (core || apb) begin
++        @(negedge apb_clk);
++        repeat (k) @(negedge core_clk);
++        #0.2;
++        pulse_resets(core, apb, 40.0);
++      end
++    join
++    cycles = int'((u_apb.done_time - u_apb.setup_time) / core_period);
++    cycle_points++;
++    if (core) wait_core_ready();
++    else apb_cycles(2);
++    if (apb) irq_enabled = 0;
++
++    if (aborted && !apb) fail({what, ": aborted without an APB reset"});
++    if (!aborted && error && !core) fail({what, ": PSLVERR without a core reset"});
++    if (!aborted && !error) begin
++      if (kind == 1 || kind == 4) begin
++        if (value !== expected) fail($sformatf("%s: read %08h, expected %08h", what, value, expected));
++      end else if (kind == 2) begin
++        if (value !== expected && !(core && value === 32'h0))
++          fail($sformatf("%s: read %08h, expected %08h%s", what, value, expected, core ? " or 0" : ""));
++      end
++    end
++
++    case (kind)
++      0: begin
++        read_reg(UCODE + 12'h200, readback);
++        if (!aborted && !error && readback !== data)
++          fail($sformatf("%s: completed write left %08h", what, readback));
++        if (readback !== cycle_word128 && readback !== data)
++          fail($sformatf("%s: UCODE[128] reads %08h, neither %08h nor %08h", what, readback,
++                         cycle_word128, data));
++        cycle_word128 = readback;
++        model.write_ucode(128, readback);
++      end
++      3: begin
++        if (core) begin
++          // Whatever the transfer's end, the core reset leaves the sequencer stopped
++          core_cycles(8);
++          if (sts_busy) fail({what, ": sts_busy high after the core reset"});
++          read_reg(STATUS, value);
++          if (value[0]) fail($sformatf("%s: STATUS %02h, BUSY after the core reset", what, value));
++          check_reg(ADDR, 32'h0, {what, ": ADDR after the core reset"});
++        end else begin
++          apb_cycles(4);
++          read_reg(ADDR, value);
++          started = (value[11:0] == block);
++          if (!started && value !== expected)
++            fail($sformatf("%s: ADDR %08h, neither started nor unchanged", what, value));
++          if (!aborted && !error && !started) fail({what, ": completed without starting"});
++          if (started) begin
++            model.start(data[7:0]);
++            void'(model.run_to_event(100));
++          end
++          check_sequencer();
++        end
++        clear_irq();
++      end
++      4: check_reg(address, expected, {what, ": the same entry next"});
++      default: ;
++    endcase
++    if (sts_busy) fail({what, ": sts_busy high after the point"});
++    // A core-side access after the point completes, and no transfer wrote UCODE[0]
++    check_reg(UCODE, cycle_word0, {what, ": UCODE[0] next"});
++  endtask
++
++  task automatic reset_cycles(input int first_kind, input int last_kind);
++    int cycles, last;
++    power_on();
++    // Repairs first, so that the map entry that the sweep reads is not 0
++    load_faults("reset_faults");
++    run_program("traffic");
++    check_results(4'hF, 1);
++    cycle_map_entry = 9;
++    for (int e = 63; e >= 0; e--)
++      if (model.lane[1].map_known[e] && model.lane[1].map[e] != 0) cycle_map_entry = e;
++    $display("cycle sweep: map reads of MAP[1][%0d], %07h", cycle_map_entry,
++             model.lane[1].map[cycle_map_entry]);
++    program_words[0] = 32'h1000_0ABC;
++    program_words[1] = 32'hF000_0000;
++    program_length   = 2;
++    write_program(8'h90);
++    program_words[0] = 32'h1000_0123;
++    write_program(8'h94);
++    cycle_word128 = random_word();
++    cycle_word130 = random_word();
++    write_reg(UCODE + 12'h200, cycle_word128);
++    write_reg(UCODE + 12'h208, cycle_word130);
++    model.write_ucode(128, cycle_word128);
++    model.write_ucode(130, cycle_word130);
++    read_reg(UCODE, cycle_word0);
++    cycle_points = 0;
++    for (int kind = first_kind; kind <= last_kind; kind++) begin
++      // The transfer's length without a reset sets the sweep's end
++      cycle_point(kind, 0, -1, cycles);
++      last = 4 * int'(apb_period / core_period) + cycles + 2;
++      for (int resets = 0; resets < 3; resets++)
++        for (int k = 0; k <= last; k++) cycle_point(kind, resets, k, cycles);
++      $display("cycle sweep kind %0d: %0d core cycles from setup to completion, resets at steps 0 to %0d",
++               kind, cycles, last);
++    end
++    $display("cycle sweep: %0d points", cycle_points);
++    check_maps_kept();
++    clear_irq();
++    run_program("read_after");
++    check_results(4'hF, 1);
++  endtask
++
++  // Two tests, so that each run stays well inside the watchdog on the netlists as well
++  task automatic test_reset_cycles_rw();
++    reset_cycles(0, 2);
++  endtask
++
++  task automatic test_reset_cycles_start_map();
++    reset_cycles(3, 4);
++  endtask
++
+   // Every PSLVERR case, register details and the instruction set
+   task automatic test_apb_errors();
+     bit [11:0] unmapped [11];
+@@ -1186,6 +1389,194 @@
      end
    endtask
  
@@ -321,16 +505,20 @@ diff -ruN a/tb/scarban_bist_tests.svh b/tb/scarban_bist_tests.svh
    // A run names one test or several joined by '+' (latency+map_reads), each from its own
    // power-on, in that order. Each test runs in a process of its own and is called once, which
    // keeps the functions of the compiled bench small.
-@@ -1216,6 +1430,7 @@
+@@ -1216,6 +1607,9 @@
          "full_reads":     index = 12;
          "full_reset":     index = 13;
          "revision":       index = 14;
 +        "apb_reset_status": index = 15;
++        "reset_cycles_rw": index = 16;
++        "reset_cycles_start_map": index = 17;
          default: begin
            fail({"unknown test ", names[k]});
            index = 0;
-@@ -1249,3 +1464,4 @@
+@@ -1249,3 +1643,6 @@
    `SCARBAN_TEST(12, test_full_reads)
    `SCARBAN_TEST(13, test_full_reset)
    `SCARBAN_TEST(14, test_revision)
 +  `SCARBAN_TEST(15, test_apb_reset_status)
++  `SCARBAN_TEST(16, test_reset_cycles_rw)
++  `SCARBAN_TEST(17, test_reset_cycles_start_map)

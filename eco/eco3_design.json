@@ -46,17 +46,17 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=repair",
-      "+test=latency+map_reads",
-      "+test=stalls",
-      "+test=resets+reset_traffic",
-      "+test=full_branch+full_reads+full_reset",
-      "+test=reset_sweep",
-      "+test=apb_errors+revision+apb_reset_status",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3",
-      "+test=random +seed=4"
+      "+test=repair +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=latency+map_reads +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=stalls+reset_cycles_rw +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=resets+reset_traffic +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=full_branch+full_reads+full_reset +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=reset_sweep+reset_cycles_start_map +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=apb_errors+revision+apb_reset_status +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=random +seed=1 +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=random +seed=2 +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=random +seed=3 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=random +seed=4 +verilator+rand+reset+2 +verilator+seed+12"
     ]
   },
   "spec": "doc/interface.rst",

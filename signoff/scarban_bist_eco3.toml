@@ -131,6 +131,23 @@ patch = "eco/faults/map_request_unreset.patch"
 build = "make eco3-sources"
 fails = "bench"
 
+# The access sequence must not keep its state through a core reset: one
+# kept in START_WAIT would hang every later core-side access. This fault
+# edits release 1.0's core registers under the patches.
+[[fault]]
+patch = "eco/faults/access_state_unreset.patch"
+build = "make eco3-sources"
+fails = "bench"
+
+# The start pulse to the sequencer must not keep its value through a core
+# reset, or the sequencer runs from microcode address 0 when the reset ends
+# although no START was accepted. This fault edits release 1.0's core
+# registers under the patches.
+[[fault]]
+patch = "eco/faults/start_pulse_unreset.patch"
+build = "make eco3-sources"
+fails = "bench"
+
 [[allow]]
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot*"]

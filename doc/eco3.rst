@@ -25,9 +25,28 @@ against the model. The sign-off bench allows 12 runs, so the test joins an exist
 ``faults`` check applies ``eco/faults/status_sync_reset.patch``, which puts the four synchronizers back on
 the APB reset, and ``eco/faults/rev_0102.patch``, and the bench must fail on each.
 
-The patch's bench also holds a test of release 1.0's core registers, which no ECO changed. In run
-``resets+reset_traffic`` a core reset lands while a map read waits in the core, and the next map reads
-must complete. Its fault, ``eco/faults/map_request_unreset.patch``, edits ``rtl/core_regs.v``.
+The patch's bench also holds tests of release 1.0's reset behaviour, which no ECO changed:
+
+- In run ``resets+reset_traffic`` a core reset lands while a map read waits in the core behind a map
+  clear, and the next map reads must complete.
+- Tests ``reset_cycles_rw`` (in run ``stalls+reset_cycles_rw``) and ``reset_cycles_start_map`` (in run
+  ``reset_sweep+reset_cycles_start_map``) apply each reset alone and both together at 40 ns, falling in
+  each ``core_clk`` cycle from one ``apb_clk`` period before a core-side transfer to three periods after
+  it ends, so that the reset takes effect in every ``core_clk`` cycle of the transfer and of the
+  handshake's return to low. The transfers are a microcode write and read, a read of ADDR, a START and a
+  read of a granted map entry of lane 1, with the sequencer stopped. The transfer must complete with the
+  right data (a read of ADDR may also give its reset value 0 when a core reset came), end with PSLVERR
+  (only with a core reset) or be abandoned by the requester (only with an APB reset). After
+  each point a core-side access must complete, UCODE[0] must be unchanged, the sequencer must be stopped
+  after a core reset, and a map read is followed by a read of the same entry.
+- Every run except ``workload`` starts from a random state (``+verilator+rand+reset+2``, with a seed of
+  its own), so a register that its reset no longer clears does not start at its reset value. The
+  ``workload`` run starts from zeros, because its trace gives the power figure that the record holds.
+
+The ``faults`` check applies three edits of ``rtl/core_regs.v``, each taking one register out of the
+core reset, and the bench must fail on each: ``eco/faults/map_request_unreset.patch`` (the map read
+requests), ``eco/faults/access_state_unreset.patch`` (the access sequence's state) and
+``eco/faults/start_pulse_unreset.patch`` (the start pulse to the sequencer).
 
 Layout edits
 ------------

@@ -208,3 +208,14 @@ typical-only timing view are estimates.
      - 0
      - 5,813
      - `p17_map_read_reset.rst <p17_map_read_reset.rst>`_
+   * - p18
+     - 3e310e5, layout of p17
+     - the check half of ``make signoff`` under ``--release`` with the transfer reset sweeps, random
+       starts and two more faults, SIGNOFF PASS with p17's layout
+     - +283.9
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 5,813
+     - `p18_transfer_resets.rst <p18_transfer_resets.rst>`_

@@ -40,10 +40,11 @@ Before the run, on the RTL:
 - With the bench of 3e310e5, ``signoff run --only lock,design,bench,coverage,mutants,faults`` passed:
   bench 16 of 16, coverage 592 of 594 lines and 302 of 304 branches, mutants 28 of 30 and 18 of 20
   with the same four survivors, faults 6 of 6.
-- In that Verilator build with 3e310e5's bench and list, the access-state edit failed runs ``reset_sweep+reset_cycles_start_map`` (the
-  ADDR read after a core reset in START_WAIT never completed) and ``random,seed=2`` (from its random
-  start). The start-pulse edit failed the same two runs (``sts_busy`` high after a core reset at step
-  23 of the START sweep, and STATUS.BUSY at 1 after power-on).
+- In that Verilator build with 3e310e5's bench and list, the access-state edit failed runs
+  ``reset_sweep+reset_cycles_start_map`` (the ADDR read after a core reset in START_WAIT never
+  completed) and ``random,seed=2`` (from its random start). The start-pulse edit failed the same two
+  runs (``sts_busy`` high after a core reset at step 23 of the START sweep, and STATUS.BUSY at 1 after
+  power-on).
 - Five more edits of the same branch (the resets of ``ack``, ``start_addr``, ``ucode_access``,
   ``ucode_write`` and ``map_rd_addr`` removed) passed all 12 runs of 3e310e5's bench. The README gives
   the reasons, read from the code and not proved, why we expect none of them to show at a port.

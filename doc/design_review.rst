@@ -156,7 +156,7 @@ them.
        each reset alone and both together at 40 ns, falling in each ``core_clk`` cycle of a microcode
        write and read, a register read, a START and a map read and of the handshake's return after it,
        each followed by a core-side access, in runs from a random start state.
-     - passes on RTL, and in sign-off ``gatesim`` on both netlists (run p18)
+     - passes on RTL, and in sign-off ``gatesim`` on both netlists (runs p18 and p19)
    * - DR-17
      - serious
      - With shift defined but no capture cycle, capture on ``scan_clk`` would time paths between the

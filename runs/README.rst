@@ -219,3 +219,14 @@ typical-only timing view are estimates.
      - 0
      - 5,813
      - `p18_transfer_resets.rst <p18_transfer_resets.rst>`_
+   * - p19
+     - 3e310e5
+     - release 1.3 from a clean checkout with the transfer reset sweeps: ``make signoff`` under
+       ``--release``, exit 0, SIGNOFF PASS with p16's layout
+     - +283.9
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 5,813
+     - `p19_release13_sweeps.rst <p19_release13_sweeps.rst>`_

@@ -8,7 +8,7 @@ that the ``signoff`` target runs after the flow (``own-checks-released``, ``eco3
 in a fresh clone of 3e310e5 with an empty home folder, on a copy of run p17's build folder, after ``make
 eco3-sources``. It ran from 15:50 to 16:25 (35 min) and exited 0. The layout was not built again: the
 netlists, DEF and GDS are run p17's, and 3e310e5 changes no RTL, flow script or constraint after
-a60cab1, the commit that p17 built. Run p19 builds the same commit from a clean checkout.
+a60cab1, the commit that p17 built. Run p19 built 3e310e5 from a clean checkout with the same result.
 
 The bench change
 ----------------
@@ -81,7 +81,7 @@ are sign-off's and not the bench list's. Every own check passed, and each damage
 What failed or went unchecked
 -----------------------------
 
-- The layout, the ECO scripts and ``make views`` were not run again in p18; p19 runs ``make signoff``
+- The layout, the ECO scripts and ``make views`` were not run again in p18; p19 ran ``make signoff``
   from a clean checkout.
 - The sweeps run with the sequencer stopped. Resets during a running test come from the fixed points of
   ``resets+reset_traffic`` and from the random points of the ``random`` runs, not from a sweep.
